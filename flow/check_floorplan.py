@@ -15,7 +15,8 @@ ROW_UM = 2.72
 MACRO_SPACING_UM = 60.0
 CORRIDOR_UM = 560.0                # dl_* pins lie west of the first bank column
 CHAINS = 8
-CHAIN_SPREAD = 2                   # a synchronizer's two stages stay together in one chain
+CHAIN_SPREAD = 2                   # clk chains; a synchronizer's two stages stay together in one chain
+APB_CHAIN = 7                      # the one chain of pclk flops
 TOP_SIGNAL_LAYER = 4               # met4, by the number in the layer's name
 SUPPLY_LAYER = "met5"
 
@@ -340,19 +341,43 @@ def output_net(inst):
     return None
 
 
+def clock_domain(inst):
+    """The port that clocks a flop, through clock gates, buffers and inverters."""
+    net = inst.findITerm("CLK").getNet()
+    for _ in range(64):
+        if net is None:
+            return None
+        ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if ports:
+            return ports[0]
+        drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        gate_clock = drivers[0].findITerm("CLK")
+        inputs = [iterm for iterm in drivers[0].getITerms() if iterm.isInputSignal()]
+        if gate_clock is not None:
+            net = gate_clock.getNet()
+        elif len(inputs) == 1:
+            net = inputs[0].getNet()
+        else:
+            return None
+    return None
+
+
 def check_chains(block):
     scan = [inst for inst in block.getInsts() if inst.findITerm("SCD") is not None and inst.findITerm("SCE") is not None]
     plain = [inst.getName() for inst in block.getInsts() if PLAIN_FLOP.match(inst.getMaster().getName())]
     report("full_scan", not plain and bool(scan),
            f"{len(scan)} scan flops, {len(plain)} flops without scan" + (f" ({plain[0]} ...)" if plain else ""))
 
-    lengths, problems, visited = [], [], set()
+    lengths, problems, visited, domains = [], [], set(), []
     for index in range(CHAINS):
         bterm = block.findBTerm(f"scan_in[{index}]")
         if bterm is None or bterm.getNet() is None:
             problems.append(f"scan_in[{index}] missing or unconnected")
             continue
         net, length, last = bterm.getNet(), 0, None
+        domains.append(set())
         while True:
             reached = loads(net)
             ports = [item for kind, item in reached if kind == "port" and item.getName().startswith("scan_out")]
@@ -366,6 +391,7 @@ def check_chains(block):
                 break
             last = nexts[0]
             visited.add(last.getName())
+            domains[-1].add(clock_domain(last))
             length += 1
             net = output_net(last)
         if last is not None and SYNCHRONIZER.search(last.getName()):
@@ -373,9 +399,16 @@ def check_chains(block):
         lengths.append(length)
     report("chain_count", len(lengths) == CHAINS and not problems,
            f"{len(lengths)} chains traced" + (": " + "; ".join(problems[:4]) if problems else ""))
-    balanced = bool(lengths) and max(lengths) - min(lengths) <= CHAIN_SPREAD and sum(lengths) == len(scan)
+    mixed = [f"chain {index} on {' and '.join(sorted(map(str, clocks)))}" for index, clocks in enumerate(domains)
+             if len(clocks) != 1 or None in clocks]
+    report("chain_domains", len(domains) == CHAINS and not mixed and domains[APB_CHAIN] == {"pclk"}
+           and all(clocks == {"clk"} for index, clocks in enumerate(domains) if index != APB_CHAIN),
+           f"clocks per chain {' '.join('/'.join(sorted(map(str, clocks))) for clocks in domains)}"
+           + (": " + "; ".join(mixed[:4]) if mixed else ""))
+    core = [length for index, length in enumerate(lengths) if index != APB_CHAIN]
+    balanced = bool(core) and max(core) - min(core) <= CHAIN_SPREAD and sum(lengths) == len(scan)
     report("chain_balance", balanced, f"lengths {' '.join(map(str, lengths))}, {sum(lengths)} of {len(scan)} flops "
-           f"(spread at most {CHAIN_SPREAD})")
+           f"(clk chains spread at most {CHAIN_SPREAD}, chain {APB_CHAIN} holds the pclk flops)")
 
 
 # SETTINGS
@@ -411,7 +444,9 @@ def main():
 
     block = load(ARGS)
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
-    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+    # Fill cells are left out: they take free sites only and are not part of the utilization.
+    cells = [inst for inst in block.getInsts()
+             if not inst.getMaster().isBlock() and inst.getMaster().getType() != "CORE_SPACER"]
     die, notch = check_outline(block, macros, cells)
     check_macros(block, macros, die, notch)
     check_pins(block, die, notch)

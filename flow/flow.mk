@@ -15,8 +15,13 @@ SYNTH_INPUTS = $(FLOW_STAMPS)/cells $(FLOW_STAMPS)/views $(FLOW_DESIGN_JSON) $(R
 	flow/flow.sdc constraints/func.sdc
 FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth flow/dont_use.tcl flow/floorplan.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
 PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/scan_stitch.tcl flow/pins.tcl
-LEGAL_INPUTS = $(FLOW_STAMPS)/place
+LEGAL_INPUTS = $(FLOW_STAMPS)/place flow/conb_padding.tcl
+CTS_INPUTS = $(FLOW_STAMPS)/legal flow/config_cts.mk flow/cts_post.tcl
+GRT_INPUTS = $(FLOW_STAMPS)/cts flow/config_route.mk flow/route_pre.tcl flow/route_post.tcl
+ROUTE_INPUTS = $(FLOW_STAMPS)/grt
+FINISH_INPUTS = $(FLOW_STAMPS)/route
 PLACED_ODB = $(FLOW_RESULTS)/3_5_place_dp.odb
+ROUTED_ODB = $(FLOW_RESULTS)/6_final.odb
 
 # Run a stage's recipe ($2) unless the content stamp $1 matches the inputs $3, then write the stamp. The
 # checks below read what the last run left and start no run themselves.
@@ -28,7 +33,8 @@ define staged
 	fi
 endef
 
-.PHONY: cells views synth floorplan place legal congestion check-cells check-floorplan test-cells test-floorplan flow-report
+.PHONY: cells views synth floorplan place legal cts grt route finish congestion check-cells check-floorplan \
+	check-cells-routed check-floorplan-routed test-cells test-floorplan flow-report
 
 cells:
 	$(call staged,cells,$(PYTHON) flow/approved_cells.py --out $(FLOW_BUILD)/cells,$(CELL_INPUTS))
@@ -48,18 +54,41 @@ place: floorplan
 legal: place
 	$(call staged,legal,$(ORFS) do-3_4_place_resized do-3_5_place_dp,$(LEGAL_INPUTS))
 
+# Each stage writes its database, so a later stage restarts from the last one whose inputs are unchanged.
+cts: legal
+	$(call staged,cts,$(ORFS) do-3_place do-3_place.sdc do-cts,$(CTS_INPUTS))
+
+grt: cts
+	$(call staged,grt,$(ORFS) do-5_1_grt,$(GRT_INPUTS))
+
+route: grt
+	$(call staged,route,$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(ROUTE_INPUTS))
+
+finish: route
+	$(call staged,finish,$(ORFS) do-finish do-gds,$(FINISH_INPUTS))
+
 check-cells: legal
 	$(PYTHON) flow/check_cells.py --approved $(FLOW_BUILD)/cells/approved_cells.txt \
 		--removed $(FLOW_BUILD)/cells/removed_cells.txt $(FLOW_RESULTS)/1_2_yosys.v $(PLACED_ODB)
 
 check-floorplan: legal
 	openroad -python -no_splash -exit flow/check_floorplan.py --odb $(PLACED_ODB) \
-		--settings flow/config.mk flow/*.tcl
+		--settings flow/config*.mk flow/*.tcl
+
+# The routed checks read what the full flow left and start no run, so a missing database fails.
+check-cells-routed:
+	$(PYTHON) flow/check_cells.py --approved $(FLOW_BUILD)/cells/approved_cells.txt \
+		--removed $(FLOW_BUILD)/cells/removed_cells.txt $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/6_final.v $(ROUTED_ODB)
+
+check-floorplan-routed:
+	openroad -python -no_splash -exit flow/check_floorplan.py --odb $(ROUTED_ODB) \
+		--settings flow/config*.mk flow/*.tcl
 
 test-cells:
 	$(PYTHON) tests/cells/run_tests.py
 
-# Each case needs no flow run. The good case must pass, the flipped macro and the met5 settings must fail.
+# Each case needs no flow run. The good case must pass, the flipped macro, the met5 settings, the cell in the
+# notch and the chain that crosses clocks must fail.
 FLOORPLAN_CHECK = openroad -python -no_splash -exit flow/check_floorplan.py --band 30 50
 # A bad case passes only when the check fails on the item that the case plants.
 define fails_with
@@ -73,6 +102,7 @@ test-floorplan:
 	$(call fails_with,macro_orientation,--def tests/cases/floorplan/macro_flipped.def --settings flow/config.mk)
 	$(call fails_with,routing_layers,--def tests/cases/floorplan/good.def --settings tests/cases/floorplan/met5_settings.mk)
 	$(call fails_with,notch_cells,--def tests/cases/floorplan/cell_in_notch.def --settings flow/config.mk)
+	$(call fails_with,chain_domains,--def tests/cases/floorplan/chain_mixed.def --settings flow/config.mk)
 
 flow-report: legal
 	HSC_ROOT=$(CURDIR) HSC_ODB=$(abspath $(PLACED_ODB)) openroad -no_splash -exit flow/report_place.tcl

@@ -102,51 +102,67 @@ dict for {prefix stages} $synchronizers {
 }
 
 # BANDS
-# Units are cut into eight horizontal bands of equal flop count. Each chain runs east through the lower half
-# of its band and back west through the upper half, so both ends lie near the west edge and its ports.
-# clk flops come first and pclk flops last, so that a chain crosses domains at most once, from clk to pclk.
-set records {}
+# No chain crosses between clk and pclk: the two clocks reach the block through separate pads, and a hold
+# check on one shared edge does not cover their skew outside it. The pclk flops take the last chain, and the
+# clk flops are cut into seven horizontal bands of equal flop count. Each chain runs east through the lower
+# half of its band and back west through the upper half, so both ends lie near the west edge and its ports.
+proc serpentine {band} {
+  set middle [lindex [lindex [lsort -real -index 0 $band] [expr {[llength $band] / 2}]] 0]
+  set lower {}
+  set upper {}
+  foreach member $band {
+    if {[lindex $member 0] < $middle} {
+      lappend lower $member
+    } else {
+      lappend upper $member
+    }
+  }
+  set sequence {}
+  foreach member [concat [lsort -real -index 1 $lower] [lsort -real -decreasing -index 1 $upper]] {
+    lappend sequence {*}[lindex $member 3]
+  }
+  return $sequence
+}
+
+set core_records {}
+set apb_records {}
 foreach unit $units {
   lassign [center [lindex $unit 0]] x y
-  lappend records [list $y $x [clock_domain [lindex $unit 0]] $unit]
+  set domain [clock_domain [lindex $unit 0]]
+  foreach stage [lrange $unit 1 end] {
+    if {[clock_domain $stage] ne $domain} {
+      utl::error FLW 26 "Synchronizer [lindex $unit 0] has stages on two clocks."
+    }
+  }
+  switch -- $domain {
+    clk {lappend core_records [list $y $x $domain $unit]}
+    pclk {lappend apb_records [list $y $x $domain $unit]}
+    default {utl::error FLW 22 "Flop [[lindex $unit 0] getName] is clocked from $domain, not clk or pclk."}
+  }
 }
-set records [lsort -real -index 0 $records]
-set total [llength $flops]
+if {![llength $apb_records] || ![llength $core_records]} {
+  utl::error FLW 27 "Found [llength $core_records] clk units and [llength $apb_records] pclk units."
+}
+
+set core_records [lsort -real -index 0 $core_records]
+set core_total 0
+foreach record $core_records {
+  incr core_total [llength [lindex $record 3]]
+}
+set core_chains [expr {$chain_count - 1}]
 set chains {}
 set band {}
 set count 0
-set chain 0
-foreach record $records {
+foreach record $core_records {
   lappend band $record
   incr count [llength [lindex $record 3]]
-  if {$count >= round(double($total) * ($chain + 1) / $chain_count) || $record eq [lindex $records end]} {
-    set middle [lindex [lindex $band [expr {[llength $band] / 2}]] 0]
-    set lower {}
-    set upper {}
-    foreach member $band {
-      if {[lindex $member 0] < $middle} {
-        lappend lower $member
-      } else {
-        lappend upper $member
-      }
-    }
-    set ordered [concat [lsort -real -index 1 $lower] [lsort -real -decreasing -index 1 $upper]]
-    set sequence {}
-    foreach domain {clk pclk} {
-      foreach member $ordered {
-        if {[lindex $member 2] eq $domain} {
-          lappend sequence {*}[lindex $member 3]
-        }
-      }
-    }
-    if {[llength $sequence] != [llength [concat {*}[lmap member $ordered {lindex $member 3}]]]} {
-      utl::error FLW 22 "Flops outside clk and pclk in chain $chain."
-    }
-    lappend chains $sequence
+  set chain [llength $chains]
+  if {$count >= round(double($core_total) * ($chain + 1) / $core_chains) || $record eq [lindex $core_records end]} {
+    lappend chains [serpentine $band]
     set band {}
-    incr chain
   }
 }
+lappend chains [serpentine $apb_records]
 if {[llength $chains] != $chain_count} {
   utl::error FLW 23 "Made [llength $chains] chains instead of $chain_count."
 }
@@ -222,7 +238,9 @@ foreach sequence $chains {
     remove_dead_driver $old
   }
   $scan_out connect $previous
-  utl::info FLW 25 "Scan chain $index: [llength $sequence] flops, $crossings clock crossings, ends on\
-    [[lindex $sequence end] getName]."
+  if {$crossings} {
+    utl::error FLW 28 "Scan chain $index crosses clock domains $crossings times."
+  }
+  utl::info FLW 25 "Scan chain $index: [llength $sequence] $last_domain flops, ends on [[lindex $sequence end] getName]."
   incr index
 }
