@@ -2,8 +2,9 @@ PYTHON ?= python3
 SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
+include flow/own_checks.mk
 
-.PHONY: all vectors model-test bench function early ci signoff clean
+.PHONY: all vectors model-test bench function early ci signoff signoff-checks clean
 
 all: legal
 
@@ -26,7 +27,20 @@ early: legal
 	signoff run signoff/hsc.toml -j $(SIGNOFF_CORES) --early $(PLACED_ODB) --out build/signoff/early
 
 # CONTINUOUS INTEGRATION
-ci: model-test test-cells test-floorplan function legal check-cells check-floorplan early
+ci: model-test test-cells test-floorplan test-own function legal check-cells check-floorplan early
+
+# SIGN-OFF
+# The flow runs to GDS, then the sign-off command and the project's own checks each run to the end, so
+# that one miss does not hide the others. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
+signoff: finish
+	@status=0; \
+	signoff run signoff/hsc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/hsc || status=1; \
+	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
+	exit $$status
+
+signoff-checks: check-cells-routed check-floorplan-routed check-own
 
 clean:
 	rm -rf build/flow build/signoff

@@ -54,18 +54,25 @@ set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$apb_ports -max 9.0 $apb_outputs
 set_output_delay {*}$apb_ports -min 0.0 $apb_outputs
 
-# SCAN PORTS (clk)
-set_input_delay {*}$core_ports -max 2.5 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_ports -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_ports -max 2.5 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_ports -min 0.0 [get_ports {scan_out[*]}]
+# SCAN PORTS
+# Chains 0 to 6 hold clk flops and chain 7 the pclk flops, so each chain's ports are timed on its own clock.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_ports -max 2.5 $core_scan_in
+set_input_delay {*}$core_ports -min 0.0 $core_scan_in
+set_output_delay {*}$core_ports -max 2.5 $core_scan_out
+set_output_delay {*}$core_ports -min 0.0 $core_scan_out
+set_input_delay {*}$apb_ports -max 2.5 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb_ports -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$apb_ports -max 2.5 [get_ports {scan_out[7]}]
+set_output_delay {*}$apb_ports -min 0.0 [get_ports {scan_out[7]}]
 
 # CROSSINGS
-# clk and pclk are asynchronous. Each crossing is a four-phase handshake through two-flop synchronizers with
-# held data, so its paths are bounded by one core period instead of timed against unrelated edges.
+# clk and pclk are asynchronous. Every path between them is a four-phase handshake or its held snapshot,
+# so it is bounded by one core period with the clock latencies left out, and has no hold check.
 set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay 12.5 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# Hold between asynchronous clocks has no defined edge pair, and the bound above covers the crossing.
+# Hold between the asynchronous clocks is not defined.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 

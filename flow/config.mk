@@ -27,6 +27,10 @@ export SLOW_LIB_FILES = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60
 export FAST_LIB_FILES = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
 	$(foreach sram,$(SRAMS),$(HSC_VIEWS)/$(sram)_TT_1p8V_25C_fast.lib)
 
+# REPORTS
+# The stock metrics report power after every stage, which took over a quarter of an hour after the tree.
+export SKIP_REPORT_METRICS = 1
+
 # SYNTHESIS
 # Map at the slow corner, so that ABC's delay target means the sign-off clock.
 override export LIB_FILES := $(SLOW_LIB_FILES)
@@ -55,7 +59,14 @@ export PRE_IO_PLACEMENT_TCL = $(HSC_ROOT)/flow/pins.tcl
 export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 
-# ROUTING
+export PRE_DETAIL_PLACE_TCL = $(HSC_ROOT)/flow/conb_padding.tcl
+
+# LATER STAGES
+# Kept in files of their own, so that a change there restarts the flow from the stage that reads it.
+include $(HSC_ROOT)/flow/config_cts.mk
+include $(HSC_ROOT)/flow/config_route.mk
+
+# LAYERS
 export MIN_ROUTING_LAYER = met1
 export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met4

@@ -45,10 +45,16 @@ foreach pin $request_pins {
 }
 utl::info FLW 31 "Fetch request pins on the notch's west-facing edge to y = [format %.2f $y] um."
 
+# CLOCK PIN
+# clk enters the west edge level with the lane channel, where the root of its tree lands, so that the trunk
+# from the pin runs straight east.
+lassign [track_after met3 y 860.0] y step
+place_pin -pin_name clk -layer met3 -location [list [expr {$pin_depth / 2}] $y] -pin_size [list $pin_depth 0.3]
+
 # OUTER EDGES
 # The downlink leaves on the south edge below the west corridor, west of the first bank column. Clocks,
 # resets, APB and test ports take the west edge. place_pins then orders each group along its edge.
 set corridor_end [expr {560.0 - 20.0}]
 set_io_pin_constraint -region bottom:20-$corridor_end -pin_names [get_ports {dl_valid dl_ready dl_data[*] dl_last}]
-set_io_pin_constraint -region left:* -pin_names [get_ports {clk rst_n pclk presetn apb_* scan_en test_mode scan_in[*]
+set_io_pin_constraint -region left:* -pin_names [get_ports {rst_n pclk presetn apb_* scan_en test_mode scan_in[*]
   scan_out[*]}]

@@ -1,11 +1,15 @@
-include = "signoff/hsc.limits.toml"
+include = ["signoff/hsc.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
+[vars]
+results = "build/flow/orfs/results/sky130hd/hsc/base"
+layout = "6_final"
+
 [files]
-synth = "build/flow/orfs/results/sky130hd/hsc/base/1_2_yosys.v"
-odb = "build/flow/orfs/results/sky130hd/hsc/base/6_final.odb"
-gds = "build/flow/orfs/results/sky130hd/hsc/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/$layout.odb"
+gds = "$results/$layout.gds"
 
 [[mode]]
 name = "func"
@@ -22,6 +26,35 @@ model = ["sim/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["sim/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_reset_sync_core.stage1", "u_reset_sync_core.stage2"]
+reason = "raw core reset, asserted asynchronously and released through the two-stage synchronizer in clk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_reset_sync_apb.stage1", "u_reset_sync_apb.stage2"]
+reason = "raw APB reset, asserted asynchronously and released through the two-stage synchronizer in pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.cfg_request_core", "u_apb_regs.cfg_acknowledge", "u_apb_regs.status_request", "u_apb_regs.status_acknowledge_core"]
+reason = "request and acknowledge of the two four-phase handshakes, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.snapshot_enable", "u_apb_regs.snapshot_pixels", "u_apb_regs.snapshot_width"]
+reason = "configuration snapshot, held by the APB side while the core's request is high; the core's capture gate opens on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.status_busy_held", "u_apb_regs.status_blocks_held"]
+reason = "status snapshot, held by the core while the APB side's request is high; the APB capture gate opens on the synchronized acknowledge"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

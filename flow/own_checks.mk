@@ -1,0 +1,68 @@
+OWN_BUILD ?= build/h_own
+ROUTED_ODB ?= $(FLOW_RESULTS)/6_final.odb
+SYNTH_NETLIST = $(FLOW_RESULTS)/1_2_yosys.v
+SCAN_SHIFT = $(PYTHON) tests/scan/scan_shift.py
+RESET_RUN = $(PYTHON) tests/reset/reset_run.py
+HOLD_SHARE = openroad -python -no_splash -exit flow/check_hold_share.py
+
+.PHONY: check-scan check-scan-placed check-reset check-hold check-own test-own test-own-scan test-own-reset \
+	test-own-hold
+
+# DESIGN
+# The routed checks read what the full flow left and start no run, so a missing database fails.
+check-scan:
+	$(SCAN_SHIFT) --odb $(ROUTED_ODB) --out $(OWN_BUILD)/scan
+
+check-scan-placed: legal
+	$(SCAN_SHIFT) --odb $(PLACED_ODB) --out $(OWN_BUILD)/scan_placed
+
+check-reset: synth
+	$(RESET_RUN) --netlist $(SYNTH_NETLIST) --out $(OWN_BUILD)/reset
+
+check-hold:
+	$(HOLD_SHARE) --odb $(ROUTED_ODB)
+
+check-own: check-scan check-reset check-hold
+
+# BAD CASES
+# A bad case passes only when its script exits with 1 and its last line names exactly the planted item.
+define own_fails_with
+	@mkdir -p $(OWN_BUILD)/tests; $(3) > $(OWN_BUILD)/tests/$(1).log 2>&1; \
+	status=$$?; cat $(OWN_BUILD)/tests/$(1).log; \
+	test $$status -eq 1 && tail -n 1 $(OWN_BUILD)/tests/$(1).log | grep -qx '$(2)'
+endef
+
+test-own: test-own-scan test-own-reset test-own-hold
+
+# The broken netlists are made from the placed design in the build folder, since the design's netlist is
+# never committed. One fault cuts chain 3, which the trace finds, and one stops a flop of chain 5 from
+# shifting, which only the simulation finds.
+test-own-scan: legal
+	$(PYTHON) tests/scan/break_chain.py --odb $(PLACED_ODB) --fault scd_tied --chain 3 \
+		--out $(OWN_BUILD)/tests/scan/scd_tied.v
+	$(PYTHON) tests/scan/break_chain.py --netlist $(OWN_BUILD)/tests/scan/netlist.v --fault sce_low --chain 5 \
+		--out $(OWN_BUILD)/tests/scan/sce_low.v
+	$(call own_fails_with,scan_scd_tied,scan_shift: FAIL (chain_3),\
+		$(SCAN_SHIFT) --netlist $(OWN_BUILD)/tests/scan/scd_tied.v --out $(OWN_BUILD)/tests/scan/scd_tied)
+	$(call own_fails_with,scan_sce_low,scan_shift: FAIL (chain_5),\
+		$(SCAN_SHIFT) --netlist $(OWN_BUILD)/tests/scan/sce_low.v --out $(OWN_BUILD)/tests/scan/sce_low)
+	$(call own_fails_with,scan_missing,scan_shift: FAIL (could_not_run) .*,\
+		$(SCAN_SHIFT) --netlist $(OWN_BUILD)/tests/scan/missing.v --out $(OWN_BUILD)/tests/scan/missing)
+
+test-own-reset: synth
+	@mkdir -p $(OWN_BUILD)/tests/reset
+	$(PYTHON) tests/reset/remove_reset.py --netlist $(SYNTH_NETLIST) --port dl_valid \
+		--out $(OWN_BUILD)/tests/reset/no_reset.v
+	$(call own_fails_with,reset_no_reset,reset_run: FAIL (dl_valid),\
+		$(RESET_RUN) --netlist $(OWN_BUILD)/tests/reset/no_reset.v --out $(OWN_BUILD)/tests/reset/no_reset)
+	$(call own_fails_with,reset_missing,reset_run: FAIL (could_not_run) .*,\
+		$(RESET_RUN) --netlist $(OWN_BUILD)/tests/reset/missing.v --out $(OWN_BUILD)/tests/reset/missing)
+
+# Counted as hold buffers, the good case's other buffers would pass the limit. Counted as cells, the
+# over-limit case's taps, decap and fill would bring it under.
+test-own-hold:
+	$(HOLD_SHARE) --def tests/cases/hold/good.def
+	$(call own_fails_with,hold_over_share,check_hold_share: FAIL (hold_share),\
+		$(HOLD_SHARE) --def tests/cases/hold/over_share.def)
+	$(call own_fails_with,hold_missing,check_hold_share: FAIL (could_not_run) .*,\
+		$(HOLD_SHARE) --odb $(OWN_BUILD)/tests/missing.odb)
