@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it. Each finding below has its failing case, the fix that the specification now carries, and the test or run that covers it.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. Each finding below has its failing case, the fix that the specification now carries, and the test or run that covers it. R11 to R14 come from a second review of the plan and the specification, made in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,7 @@ The plan was reviewed against the requirements before any design work, by workin
      - (a) ``dl_ready`` low for 27,000 cycles from the start of block n. Block n's passes end, block n+1's load overwrites the centroid before the coder has read it, and block n goes out with the wrong centroid. (b) In steady state the coder reaches block n+1's centroid before the load has written its upper bands.
      - serious
      - The load of block n+1 waits until the coder has read block n's centroid, and the coder starts block n+1's centroid only after c(63) is written. Every region of S and C has one owner at a time, asserted in the RTL.
-     - Bench runs ``stalls`` and ``backlog`` (the downlink held low for longer than a block, with the coder a block behind) and ``workload``, all matched against the model, with the ownership assertions live in every run.
+     - Bench runs ``stalls`` and ``backlog`` (the downlink held low for longer than a block, with the next block waiting on the coder) and ``workload``, all matched against the model, with the ownership assertions live in every run.
    * - R5
      - Block n runs p = 12, W = 12, and p = 8, W = 8 are written during it. Block n+1 takes them while the coder is still on block n's pixel 12, so the coder's count never ends and its escape fields are 8 bits for a 12-bit vector.
      - serious
@@ -63,3 +63,23 @@ The plan was reviewed against the requirements before any design work, by workin
      - minor
      - The plan states about 80, and the specification counts it stage by stage.
      - An RTL assertion in every pass of every bench run that the first projection read follows the final brightness within 100 cycles.
+   * - R11
+     - p = 12, and ``dl_ready`` low long enough that block n's pixel 12 waits for its refetch buffer past the end of block n's last projection. The load requests block n + 1, and the refetch of pixel 12 is queued behind it on the one request channel. If block n is the last of an acquisition, block n + 1 never arrives, so neither pixel 12 nor ``dl_last`` is ever sent.
+     - serious
+     - The sequencer holds the next block until every refetch of the current one has been requested and answered (``refetch_done``). A refetch is still requested as soon as its buffer is free, so the full-rate block interval stays at 26,836 cycles. An RTL assertion checks that no block request starts while a refetch of an earlier block is pending.
+     - A bench run that ends an acquisition with a late refetch and expects the last block in full, with its ``dl_last``.
+   * - R12
+     - The interface did not say how long the frame-buffer controller must keep a block. A controller that frees block n when it takes the request for block n + 1 serves stale data to the refetches of block n that may still follow.
+     - serious
+     - The interface specification states the retention rule: block n stays readable until the request for block n + 1 is accepted, no pixel request of block n follows it (R11), and a core reset ends every obligation.
+     - The bench's fetch model scrambles every block once it takes the next block request, in every run.
+   * - R13
+     - A scan chain that runs from ``clk`` flops into ``pclk`` flops is timed in mode shift on one tester edge, but the two clocks enter through separate pins, so hold at the crossing depends on skew outside the block.
+     - serious
+     - The ``pclk`` flops form one chain of their own, and the ``clk`` flops are balanced over the other seven, so no chain crosses domains.
+     - The floorplan and scan check in CI on the placed design.
+   * - R14
+     - ``rst_n`` alone just after the core acknowledges a status request. The APB side may capture the held copy until its synchronizer shows the acknowledge low, up to 60 ns later, while the core reloads the copy once its own synchronizer sees the request again, 62.5 ns after the reset at the shortest. ``presetn`` alone is the mirror case for the configuration, with 55 ns to spare.
+     - minor
+     - After its own reset each side loads no held copy until its guard counter has run out (16 ``clk`` or 8 ``pclk`` cycles), as it already raised no request before then. The held copies keep no reset.
+     - RTL assertions that every capture takes a copy stable over the two previous edges of the capturing clock, with reset pulses at the capture edges in the ``apb_reset`` and ``core_reset`` runs.

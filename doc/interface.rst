@@ -175,7 +175,14 @@ The frame-buffer controller returns the beats of each request in request order, 
 Order between the load and refetch
 ----------------------------------
 
-The load's block requests and the coder's pixel requests share the request channel. The arbiter offers the request that was raised first, and the load's when both are raised in the same cycle. Responses are routed by the order of the requests, so the outcome never depends on the controller's latency. The load of block n + 1 can be issued while pixel requests of block n are outstanding.
+The load's block requests and the coder's pixel requests share the request channel, and responses are routed by the order of the requests, so the outcome never depends on the controller's latency. The pixel requests of a block follow its block request. The block request for block n + 1 is issued only after every pixel request of block n has been issued and the 16 beats of each have transferred. A block request and a pixel request therefore never wait on each other.
+
+Retention
+---------
+
+The frame-buffer controller must keep block n readable until it accepts the block request for block n + 1. After that transfer the compressor issues no pixel request for block n, so the controller may free or overwrite it. The controller may hold ``fetch_req_ready`` low on a block request for as long as that block is not yet in the frame buffer, because no request of an earlier block waits behind it. The last block of an acquisition is therefore sent in full, with its ``dl_last``, while the request for the next block waits.
+
+A core reset ends every obligation. The controller drops its outstanding requests and responses with ``rst_n``, and after release the compressor asks for nothing from before the reset. Its next request is the block request for block 0.
 
 Downlink port
 =============
@@ -252,7 +259,7 @@ Requests that meet on one memory or channel inside the block are resolved as fol
      - separate ports. A residual is written back before any later sweep reads it, so a read never meets a write of the same word
    * - fetch request channel
      - load against refetch
-     - first raised first, the load on a tie
+     - never both at once (see Order between the load and refetch)
    * - configuration snapshot
      - APB write against the core's request
      - as in Configuration outcome
@@ -272,3 +279,5 @@ Resets at the ports
    * - ``presetn``
      - ``apb_pready`` low
      - registers at their reset values. An access whose setup phase falls before the synchronized reset ends is held in its access phase with ``apb_pready`` low, and completes in the second ``pclk`` cycle after the synchronized reset ends
+
+Each reset pin must be held low for at least 12.5 ns.

@@ -270,11 +270,13 @@ Ownership
 
 Every region has one owner at a time, and the RTL asserts it.
 
-* The load of block n + 1 starts only when the last projection sweep of block n has ended and the coder has finished reading the centroid of block n.
+* The load of block n + 1 starts only when the last projection sweep of block n has ended, the coder has finished reading the centroid of block n, and every refetch of block n has been answered and written into S (``refetch_done``). This keeps the retention rule of the interface specification, under which the controller may free block n once it takes the request for block n + 1.
 * The coder starts the centroid of block n + 1 only after the load has written c(63).
 * The projection sweep of pass i writes slot i - 1 of block n + 1 only after the coder has read slot i - 1 of block n.
-* A refetch buffer is written only after the coder has finished coding its spectrum.
+* A refetch buffer is written only after the coder has finished coding its spectrum. A refetch is requested in the cycle after its pick reaches the coder if its buffer is free, and otherwise as soon as the buffer is freed.
 * The selected spectrum Q is written by the gather of pass i only after the deflation sweep of pass i has read Q of pass i - 1.
+
+At line rate the last refetch of a block is answered early in the last projection sweep, so the wait for it costs no cycle. When the downlink stalls, the next block waits until the coder has coded the spectrum of pass p - 2, which frees the buffer of the last refetch.
 
 Block record
 ------------
@@ -307,7 +309,27 @@ Every multi-bit crossing is a four-phase request and acknowledge that carries a 
 * **Configuration.** The core requests a snapshot of CTRL, PIXELS and WIDTH at each block start, and the APB side answers with a copy that it takes when it first sees the request and holds while the request is high. The core also asks again whenever it is idle with ENABLE clear, 8 cycles after the previous snapshot, so that a later write of ENABLE is seen. The wait keeps the request loop from locking to the phase of a software loop that writes ENABLE.
 * **Status.** The APB side requests a copy of the core's status whenever its half of the handshake is idle, and the core answers with a copy that it holds while the request is high.
 
-After its own reset ends, each side waits before it raises its first request: 16 ``clk`` cycles on the core side and 8 ``pclk`` cycles on the APB side. The acknowledge synchronizer of the side that was reset starts at 0 while the other side may still hold its acknowledge high, and the wait lets that acknowledge fall and pass the synchronizer, so that a copy from before the reset is never taken.
+A requester raises a request only while it sees the acknowledge low, and a responder loads its held copy only when it first sees the request, so in normal operation a held copy stands still from well before the capture edge until the request falls.
+
+After its own reset ends, each side waits before it raises a request or loads a held copy: 16 ``clk`` cycles on the core side and 8 ``pclk`` cycles on the APB side, counted by one guard counter per side. The reset has returned that side's half of both handshakes to idle, while the other side may still hold an acknowledge from before the reset, or still be capturing the copy that this side held. The bounds below count from the fall of the reset pin. A synchronizer shows a change within three periods of its clock (two stages, and one more when the change meets a sampling edge). A reset pin is low for at least 12.5 ns, and the reset synchronizer releases at the second edge after the pin rises.
+
+.. list-table:: Crossings after a reset of one domain
+   :header-rows: 1
+
+   * - reset
+     - other side's last capture of the old copy
+     - other side's old acknowledge seen low here
+     - first request or load here
+   * - ``rst_n``
+     - 60 ns (3 ``pclk``)
+     - 117.5 ns (4 ``pclk`` + 3 ``clk``)
+     - 225 ns (12.5 + 12.5 + 16 x 12.5)
+   * - ``presetn``
+     - 37.5 ns (3 ``clk``)
+     - 110 ns (4 ``clk`` + 3 ``pclk``)
+     - 192.5 ns (12.5 + 20 + 8 x 20)
+
+The held copy is therefore reloaded at least 155 ns after its last capture, and a new request never meets an acknowledge from before the reset. Without the wait on the load, the status copy after ``rst_n`` could be reloaded 62.5 ns after the reset, 2.5 ns after the last capture that the table allows (design review R14). Assertions in ``hsc_apb_regs`` check in simulation that at every capture edge the held copy has been stable over the two previous edges of the capturing clock.
 
 Every crossing and both raw resets are bounded by one core period (12.5 ns).
 
@@ -340,7 +362,7 @@ Modes and scan
      - 1
      - clk and pclk at 50 ns from one tester clock, timed together
 
-Every flop is a scan flop in one of eight chains (``scan_in[7:0]``, ``scan_out[7:0]``), stitched by location after placement and balanced. The cell list has no latches outside clock gates, so no lockup latch is used. A chain may cross from ``clk`` to ``pclk`` as an ordinary timed path in mode shift. No chain ends on the first stage of a synchronizer.
+Every flop is a scan flop in one of eight chains (``scan_in[7:0]``, ``scan_out[7:0]``), stitched by location after placement. The ``pclk`` flops form the last chain alone, and the ``clk`` flops are balanced over the other seven, so no chain crosses between the two clocks. They reach the block through separate pins, and a hold check on one shared edge does not cover their skew outside the block (design review R13). The cell list has no latches outside clock gates, and no chain needs a lockup latch. No chain ends on the first stage of a synchronizer.
 
 Units
 =====
@@ -359,7 +381,7 @@ Units
      - block request, bank writes, band sums, centroid
    * - fetch arbiter
      - ``hsc_fetch_arbiter``
-     - fetch port registers, request order between load and refetch, response routing
+     - fetch port registers, request order, response routing
    * - residual store
      - ``hsc_residual_store``
      - eight bank wrappers, address map, read and write crossbars
@@ -460,6 +482,9 @@ Every signal below is on ``clk`` unless it is named as an APB signal. A pulse is
    * - ``centroid_free``
      - 1
      - pulse: the coder has read the whole centroid of its block
+   * - ``refetch_done``
+     - 1
+     - level: every refetch of every block that the coder holds has been requested and written into S
    * - ``slot_free``
      - 1
      - pulse: the coder has read a whole slot

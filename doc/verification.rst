@@ -4,7 +4,9 @@ Verification
 
 The testbench (``tb/hsc_tb.sv``) was written from the specification and the interface, not from the RTL. It drives the ports through three models: the frame-buffer controller, the downlink packetizer and an APB master. Every downlink word and every ``dl_last`` is compared with the stream that the reference model (``model/hsc_model.py``) wrote into ``tests/cases/``, after the header has been checked field by field. The models check the valid and ready rules of the interface, at most four outstanding fetch requests, the block index order and that each block makes exactly p pixel requests. Both port models are reset by ``rst_n`` with the compressor. Every run has a watchdog.
 
-The RTL carries its own assertions, which are live in every run: the pass turnaround of at most 100 cycles, the ownership of the centroid region, the coefficient slots and the refetch buffers, and the range of U.
+The frame-buffer model acts as an in-order controller with a finite acquisition. Each run sets how many blocks the frame buffer holds. The model takes the request for the block after the last one but never answers it, so a request queued behind it would wait for ever and the run would end on the watchdog instead of the last ``dl_last``. The model also keeps to the retention rule of the interface: once it takes the request for block n + 1, block n reads as junk, and a pixel request for any block but the latest requested one is an error, as is a block request taken while a pixel spectrum of an earlier block is still owed.
+
+The RTL carries its own assertions, which are live in every run: the pass turnaround of at most 100 cycles, the ownership of the centroid region, the coefficient slots and the refetch buffers, the range of U, a held copy that stands still over two edges before each capture of the configuration and status crossings, and no block request while a refetch waits.
 
 Runs
 ====
@@ -28,14 +30,14 @@ Runs
      - p and W changed before every block, writes racing the snapshots of later blocks, ENABLE toggled
      - the configuration outcome of the interface, headers against the registers (R3, R5)
    * - core_reset
-     - ``rst_n`` alone in mid-load after an even number of writes and in mid-output after an odd number
-     - restart from block 0 with the registers kept, BLOCKS restarting, accesses in the first cycle after release (R2, R3)
+     - ``rst_n`` alone in mid-load after an even number of writes and in mid-output after an odd number, and 80 pulses of 12.5 ns while block 0 restarts, with the gap after each release 6.1 ns longer than the one before
+     - restart from block 0 with the registers kept, BLOCKS restarting, a read in the first cycle after each release, the status copy across short resets (R2, R3, R14)
    * - apb_reset
-     - ``presetn`` alone in mid-load while STATUS is polled, after three and after two writes
-     - reset values, wait states on the first access after release, the block under way unchanged (R3)
+     - ``presetn`` alone in mid-load while STATUS is polled, after three and after two writes, then 80 pulses of 12.5 ns stepped the same way while the core asks for snapshots, each followed by a write of PIXELS in the first cycle after release
+     - reset values, wait states on the first access after release, the block under way unchanged, the header after the pulses against the registers (R3, R14)
    * - registers
-     - reset values, refused writes, unmapped addresses, aliases, STATUS over two blocks
-     - the register map and its errors
+     - reset values, refused writes, unmapped addresses, aliases, STATUS over two blocks, both resets with ``test_mode`` high
+     - the register map and its errors, the reset bypass (no wait state right after ``presetn``)
    * - flat
      - a zero-residual block, p = 12, W = 12
      - the reciprocal of zero (R1)
@@ -46,10 +48,12 @@ Runs
      - full-swing samples, p = 1, W = 12, then p = 12, W = 8
      - escape codes, large parameters, the lower coefficient clamp
    * - backlog
-     - low-rank scene, p = 12, W = 12, downlink held at pass 1 until block 1 starts, then at pass 7 for 17,000 cycles
-     - slot and centroid ownership across blocks, two refetches queued behind a load (R4)
+     - low-rank scene, p = 12, W = 12, two blocks, fetch latency 150 to 250 cycles. Block 0 is held at pass 11 for 25,000 cycles after block 1 starts, and block 1, the last of the acquisition, at pass 10 for 7,000 cycles
+     - slot ownership across blocks, two refetches in flight, the last refetch of an acquisition answered although the next block never comes (R4, R11, R12)
 
-In every run the unused sample bits [15:12] of the fetch data carry random values.
+In every run the unused sample bits [15:12] of the fetch data carry random values, and the acquisition ends with the last block that the run uses.
+
+The short reset pulses are placed from the ports alone, because the bench must not reach inside the design. Each pulse restarts the handshakes from idle, so stepping the delay to the next pulse moves it through every phase of the restarted handshake. We checked the placement once with a probe outside the bench. Of the 80 pulses of each sweep, 12 pulses of ``presetn`` fell within 20 ns of a configuration capture and 13 pulses of ``rst_n`` within 20 ns of a status capture, on both sides of the capture edge. The stability assertions of ``hsc_apb_regs`` judge the result.
 
 Own checks
 ==========
@@ -70,4 +74,28 @@ Own checks
      - ``make test-floorplan``, ``make check-floorplan``
      - a flipped macro, a cell in the notch, settings that route signals on met5
 
-Not run yet: gate-level simulation, coverage, the scan shift simulation through all eight chains and the four-state reset run.
+Coverage
+========
+
+``signoff run signoff/hsc.toml --only design,coverage`` counts what the eleven runs reach. The runs reach 99.3% of the lines (1,350 of 1,360) and 99.0% of the branches (496 of 501), against a bar of 90%. The points left are ones that no input can reach, for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - point
+     - why no input reaches it
+   * - ``hsc_coder``
+     - default arm of the phase case
+     - the phase register resets to idle and loads only the 14 named phases
+   * - ``hsc_lane``
+     - saturation of x' at 24 bits
+     - deflation subtracts the rounded projection of x on q, so no residual spectrum grows beyond rounding. After pass 1 a spectrum is at most 8 x 4,031 x 256 = 8,255,488 long (one pixel at 4,095 against 63 at 0), below 2^23 - 1
+   * - ``hsc_lane``
+     - saturation of the brightness at 2^48 - 1
+     - a brightness is the squared length of a residual spectrum, below 8,255,488^2 < 2^46
+   * - ``hsc_quantize``
+     - upper clamp of vq
+     - q has the largest brightness, so the projection of any residual on q is at most 1, and only q itself reaches it. U is exact to about 2^-22, far inside the half LSB that rounding above 2^(W-2) would need
+
+Not run yet: gate-level simulation, the scan shift simulation through all eight chains and the four-state reset run.

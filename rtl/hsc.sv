@@ -140,6 +140,7 @@ module hsc #(
   logic [3:0]  pick_pass;
   logic [5:0]  pick_pixel;
   logic        centroid_free;
+  logic        refetch_done;
   logic        slot_free;
   logic [3:0]  slot_free_index;
   logic        vector_valid;
@@ -193,6 +194,7 @@ module hsc #(
     .pick_pass             (pick_pass),
     .pick_pixel            (pick_pixel),
     .centroid_free         (centroid_free),
+    .refetch_done          (refetch_done),
     .slot_free             (slot_free),
     .slot_free_index       (slot_free_index),
     .vector_valid          (vector_valid),
@@ -414,6 +416,7 @@ module hsc #(
     .vector_valid       (vector_valid),
     .vector_slot        (vector_slot),
     .centroid_free      (centroid_free),
+    .refetch_done       (refetch_done),
     .slot_free          (slot_free),
     .slot_free_index    (slot_free_index),
     .coder_busy         (coder_busy),

@@ -165,6 +165,21 @@ module hsc_apb_regs (
     end
   end
 
+  // RESET GUARD, APB SIDE
+
+  // For eight pclk cycles after presetn this side neither raises a request nor loads a held copy.
+  // Until then the core may still hold an acknowledge from before the reset, or still be capturing
+  // the copy that this side held.
+  logic [2:0] apb_guard;
+
+  always_ff @(posedge pclk or negedge preset_n) begin
+    if (!preset_n) begin
+      apb_guard <= '0;
+    end else if (apb_guard != 3'd7) begin
+      apb_guard <= apb_guard + 3'd1;
+    end
+  end
+
   // CONFIGURATION CROSSING, APB SIDE
 
   logic        cfg_request_core;
@@ -183,7 +198,7 @@ module hsc_apb_regs (
     .q       (cfg_request_seen)
   );
 
-  assign snapshot_load = cfg_request_seen && !cfg_acknowledge;
+  assign snapshot_load = cfg_request_seen && !cfg_acknowledge && apb_guard == 3'd7;
 
   always_ff @(posedge pclk or negedge preset_n) begin
     if (!preset_n) begin
@@ -214,7 +229,6 @@ module hsc_apb_regs (
   logic       status_acknowledge_core;
   logic       status_acknowledge_seen;
   logic       status_request;
-  logic [2:0] status_guard;
   logic       status_copy_load;
   logic       status_copy_clk;
 
@@ -225,16 +239,6 @@ module hsc_apb_regs (
     .q       (status_acknowledge_seen)
   );
 
-  // Wait eight pclk cycles after reset before the first request, so that an
-  // acknowledge that the core raised before the reset has fallen again.
-  always_ff @(posedge pclk or negedge preset_n) begin
-    if (!preset_n) begin
-      status_guard <= '0;
-    end else if (status_guard != 3'd7) begin
-      status_guard <= status_guard + 3'd1;
-    end
-  end
-
   assign status_copy_load = status_request && status_acknowledge_seen;
 
   always_ff @(posedge pclk or negedge preset_n) begin
@@ -242,7 +246,7 @@ module hsc_apb_regs (
       status_request <= 1'b0;
     end else if (status_copy_load) begin
       status_request <= 1'b0;
-    end else if (!status_acknowledge_seen && status_guard == 3'd7) begin
+    end else if (!status_acknowledge_seen && apb_guard == 3'd7) begin
       status_request <= 1'b1;
     end
   end
@@ -267,10 +271,22 @@ module hsc_apb_regs (
     end
   end
 
+  // RESET GUARD, CORE SIDE
+
+  // The same rule on the core side, over sixteen clk cycles after rst_n
+  logic [3:0] core_guard;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      core_guard <= '0;
+    end else if (core_guard != 4'd15) begin
+      core_guard <= core_guard + 4'd1;
+    end
+  end
+
   // CONFIGURATION CROSSING, CORE SIDE
 
   logic       cfg_acknowledge_seen;
-  logic [3:0] cfg_guard;
   logic       cfg_load;
   logic       cfg_clk;
 
@@ -280,16 +296,6 @@ module hsc_apb_regs (
     .d       (cfg_acknowledge),
     .q       (cfg_acknowledge_seen)
   );
-
-  // Wait sixteen clk cycles after reset before the first request, so that an
-  // acknowledge raised before a short core reset has fallen again.
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      cfg_guard <= '0;
-    end else if (cfg_guard != 4'd15) begin
-      cfg_guard <= cfg_guard + 4'd1;
-    end
-  end
 
   assign cfg_load = cfg_request_core && cfg_acknowledge_seen;
 
@@ -301,7 +307,7 @@ module hsc_apb_regs (
       cfg_done <= cfg_load;
       if (cfg_load) begin
         cfg_request_core <= 1'b0;
-      end else if (cfg_request && !cfg_acknowledge_seen && cfg_guard == 4'd15) begin
+      end else if (cfg_request && !cfg_acknowledge_seen && core_guard == 4'd15) begin
         cfg_request_core <= 1'b1;
       end
     end
@@ -339,7 +345,7 @@ module hsc_apb_regs (
     .q       (status_request_seen)
   );
 
-  assign status_hold_load = status_request_seen && !status_acknowledge_core;
+  assign status_hold_load = status_request_seen && !status_acknowledge_core && core_guard == 4'd15;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -363,5 +369,10 @@ module hsc_apb_regs (
     status_busy_held <= status_busy;
     status_blocks_held <= status_blocks;
   end
+
+  // CHECKS
+  // A held copy stands still over the two edges of the capturing clock before the one that takes it
+  snapshot_stable: assert property (@(posedge clk) disable iff (!reset_n) cfg_load |-> {snapshot_enable, snapshot_pixels, snapshot_width} == $past({snapshot_enable, snapshot_pixels, snapshot_width}) && {snapshot_enable, snapshot_pixels, snapshot_width} == $past({snapshot_enable, snapshot_pixels, snapshot_width}, 2));
+  status_stable: assert property (@(posedge pclk) disable iff (!preset_n) status_copy_load |-> {status_busy_held, status_blocks_held} == $past({status_busy_held, status_blocks_held}) && {status_busy_held, status_blocks_held} == $past({status_busy_held, status_blocks_held}, 2));
 
 endmodule

@@ -14,6 +14,7 @@ module hsc_coder (
   input  logic        vector_valid,
   input  logic [3:0]  vector_slot,
   output logic        centroid_free,
+  output logic        refetch_done,
   output logic        slot_free,
   output logic [3:0]  slot_free_index,
   output logic        coder_busy,
@@ -268,6 +269,11 @@ module hsc_coder (
     refetch_req_block <= record_index[refetch_record];
     refetch_req_pixel <= pick_entry_pixel[pick_read];
   end
+
+  // The next block request waits for this. The controller answers in order and may hold a block
+  // request until that block exists, so a refetch queued behind it could wait for ever. The record
+  // pointers meet once every pick of every held block has been requested.
+  assign refetch_done = refetch_record == record_write && !refetch_req_valid && buffer_state[0] != BUFFER_REQUESTED && buffer_state[1] != BUFFER_REQUESTED;
 
   // REFETCH BEATS
 

@@ -1,4 +1,4 @@
-// Fetch port: request order between the load and the coder, and in-order beat routing.
+// Fetch port: request registers and in-order beat routing for the load and the coder.
 module hsc_fetch_arbiter (
   input  logic        clk,
   input  logic        reset_n,
@@ -29,29 +29,22 @@ module hsc_fetch_arbiter (
   localparam logic KIND_BLOCK = 1'b0;
   localparam logic KIND_PIXEL = 1'b1;
 
-  // REQUEST CHOICE
+  // REQUEST INTAKE
 
   logic [2:0] outstanding;       // requests offered or not fully answered
-  logic       refetch_first;     // the waiting refetch was raised before the waiting load
   logic       request_open;
   logic       take_load;
   logic       take_refetch;
   logic       take_request;
 
+  // No choice is made. The sequencer raises a block request only once every refetch of the earlier
+  // blocks is answered, and a block's own refetches follow its load, so the two never wait together.
   assign request_open = !fetch_req_valid && outstanding != 3'(MAX_OUTSTANDING);
-  assign load_req_ready = request_open && !(refetch_req_valid && refetch_first);
-  assign refetch_req_ready = request_open && (!load_req_valid || refetch_first);
+  assign load_req_ready = request_open;
+  assign refetch_req_ready = request_open;
   assign take_load = load_req_valid && load_req_ready;
   assign take_refetch = refetch_req_valid && refetch_req_ready;
   assign take_request = take_load || take_refetch;
-
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      refetch_first <= 1'b0;
-    end else begin
-      refetch_first <= refetch_req_valid && !take_refetch && (refetch_first || !load_req_valid || take_load);
-    end
-  end
 
   // REQUEST PORT
 
@@ -68,6 +61,8 @@ module hsc_fetch_arbiter (
       fetch_req_valid <= 1'b0;
     end
   end
+
+  load_request_alone: assert property (@(posedge clk) disable iff (!reset_n) !(load_req_valid && refetch_req_valid));
 
   // ORDER OF REQUESTS
 

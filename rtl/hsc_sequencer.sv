@@ -21,6 +21,7 @@ module hsc_sequencer #(
   output logic [3:0]  pick_pass,
   output logic [5:0]  pick_pixel,
   input  logic        centroid_free,
+  input  logic        refetch_done,
   input  logic        slot_free,
   input  logic [3:0]  slot_free_index,
   input  logic        vector_valid,
@@ -192,7 +193,7 @@ module hsc_sequencer #(
           end
         end
         BLOCK_END: begin
-          if (!centroid_held) begin
+          if (!centroid_held && refetch_done) begin
             state <= CONFIG;
           end
         end
@@ -413,6 +414,7 @@ module hsc_sequencer #(
   end
 
   load_owns_centroid: assert property (@(posedge clk) disable iff (!reset_n) !(state == START && centroid_held));
+  block_request_after_refetch: assert property (@(posedge clk) disable iff (!reset_n) !(load_start && !refetch_done));
   slot_written_free: assert property (@(posedge clk) disable iff (!reset_n) !(coef_write_valid && slot_full[coef_write_address[8:5]]));
 
 endmodule

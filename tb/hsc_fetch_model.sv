@@ -25,6 +25,7 @@ module hsc_fetch_model (
   int latency_min = 4;
   int latency_max = 4;
   int gap_percent = 0;
+  int last_block = -1;                   // last block of the acquisition, none when negative
 
   // SCENE
   logic [15:0] samples [0:16*SAMPLES-1];
@@ -78,13 +79,22 @@ module hsc_fetch_model (
     return request.kind ? 16 : 1024;
   endfunction
 
+  // A block past the end of the acquisition never arrives, so its request stays at the head of the queue and
+  // holds back every request behind it, as in an in-order controller.
+  function automatic bit answerable(request_t request);
+    return request.kind || last_block < 0 || request.block <= last_block;
+  endfunction
+
   function automatic logic [63:0] beat_data(request_t request, int number);
     logic [63:0] data;
     logic [15:0] value;
 
-    // Bits [15:12] of a sample are ignored, so they carry junk here.
+    // Bits [15:12] of a sample are ignored, so they carry junk here. A freed block has been overwritten by
+    // the next one, so its spectra read as junk too.
     for (int s = 0; s < 4; s++) begin
-      if (request.kind)
+      if (request.kind && request.block != next_block - 1)
+        value = 16'($urandom);
+      else if (request.kind)
         value = sample(request.block, 4 * number + s, request.pixel);
       else
         value = sample(request.block, number >> 4, 4 * (number % 16) + s);
@@ -100,16 +110,25 @@ module hsc_fetch_model (
     request.pixel = int'(req_addr[5:0]);
     request.due = cycle + longint'($urandom_range(latency_max, latency_min));
 
+    // The controller keeps only the latest requested block readable and frees the one before it when it
+    // accepts the next block request.
     if (!req_kind) begin
       if (req_addr[5:0] != 6'd0)
         fail($sformatf("block request with pixel field %0d", req_addr[5:0]));
       if (request.block != (next_block & 16'hFFFF))
         fail($sformatf("block request for block %0d, expected %0d", request.block, next_block));
+      foreach (queue[i])
+        if (queue[i].kind)
+          fail($sformatf("block %0d requested while pixel %0d of block %0d is still owed", request.block,
+                         queue[i].pixel, queue[i].block));
       next_block++;
     end else begin
       if (request.block < open_block || request.block >= next_block)
         fail($sformatf("pixel request for block %0d, blocks under way are %0d to %0d",
                        request.block, open_block, next_block - 1));
+      else if (request.block != next_block - 1)
+        fail($sformatf("pixel request for block %0d, freed when block %0d was requested", request.block,
+                       next_block - 1));
     end
 
     queue.push_back(request);
@@ -172,7 +191,8 @@ module hsc_fetch_model (
 
       if (rvalid && !rready) begin
         // beat stays on offer
-      end else if (queue.size() != 0 && queue[0].due <= cycle && $urandom_range(99) >= gap_percent) begin
+      end else if (queue.size() != 0 && queue[0].due <= cycle && answerable(queue[0]) &&
+                   $urandom_range(99) >= gap_percent) begin
         rvalid <= #HOLD 1'b1;
         rdata <= #HOLD beat_data(queue[0], beat);
       end else begin

@@ -8,7 +8,10 @@ module hsc_tb;
   localparam int SNAPSHOT_WINDOW = 256;   // clk cycles allowed from a snapshot to its block request
   localparam int STATUS_LAG = 24;         // pclk cycles allowed for STATUS to follow the core
   localparam int RESET_WAITS = 4;         // wait states allowed on the first access after presetn
-  localparam int BACKLOG_HOLD = 17000;    // more than a load and seven passes of 2,149 cycles
+  localparam int BACKLOG_HOLD = 25000;    // more than a load and eleven passes of 2,149 cycles
+  localparam int LAST_BLOCK_HOLD = 7000;  // more than three passes
+  localparam int SWEEP_PULSES = 80;
+  localparam realtime SWEEP_STEP = 6.1;   // shares no factor with either clock period
 
   localparam logic [7:0] CTRL = 8'h00;
   localparam logic [7:0] PIXELS = 8'h04;
@@ -23,6 +26,7 @@ module hsc_tb;
   logic pclk = 1'b0;
   logic rst_n = 1'b1;
   logic presetn = 1'b1;
+  logic test_mode = 1'b0;
   longint cycles = 0;
 
   initial begin
@@ -93,7 +97,7 @@ module hsc_tb;
     .apb_pready      (apb_pready),
     .apb_pslverr     (apb_pslverr),
     .scan_en         (1'b0),
-    .test_mode       (1'b0),
+    .test_mode       (test_mode),
     .scan_in         (8'd0),
     .scan_out        (scan_out)
   );
@@ -428,6 +432,28 @@ module hsc_tb;
     end
   endtask
 
+  // Short pulses of either reset, one core period wide, step through the phases of the handshakes that the
+  // previous pulse restarted. Each is followed by an access in the first pclk cycle after release.
+  task automatic sweep_apb_reset(input int pixels);
+    for (int k = 0; k < SWEEP_PULSES; k++) begin
+      #(k * SWEEP_STEP);
+      presetn = 1'b0;
+      #(clk_period);
+      presetn = 1'b1;
+      write_reg(PIXELS, 32'(k % 2 ? pixels : 16 - k % 16), RESET_WAITS);
+    end
+  endtask
+
+  task automatic sweep_core_reset(input int pixels);
+    for (int k = 0; k < SWEEP_PULSES; k++) begin
+      #(k * SWEEP_STEP);
+      rst_n = 1'b0;
+      #(clk_period);
+      rst_n = 1'b1;
+      expect_reg(PIXELS, 32'(pixels));
+    end
+  endtask
+
   task automatic apb_reset_in_traffic();
     fork
       poll_status();
@@ -439,8 +465,10 @@ module hsc_tb;
   endtask
 
   // RUN CONTROL
-  task automatic start(input string scene, input longint limit);
+  // The acquisition holds the given number of blocks. The next block request is taken but never answered.
+  task automatic start(input string scene, input int blocks, input longint limit);
     fetch.load_scene({"tests/cases/", scene});
+    fetch.last_block = blocks - 1;
     downlink.load_scene({"tests/cases/", scene});
     if (fetch.blocks != downlink.blocks)
       fail($sformatf("%s has %0d blocks of samples and streams for %0d", scene, fetch.blocks, downlink.blocks));
@@ -487,7 +515,7 @@ module hsc_tb;
 
   // RUNS
   task automatic run_workload();
-    start("mixed", 120000);
+    start("mixed", 3, 120000);
     write_reg(PIXELS, 32'd12);
     write_reg(WIDTH, 32'd12);
     write_reg(CTRL, 32'd1);
@@ -499,7 +527,7 @@ module hsc_tb;
   endtask
 
   task automatic run_pixels();
-    start("mixed", 100000);
+    start("mixed", 2, 100000);
     play('{13, 16}, '{8, 16});
     $display("p = 13 block: %0d cycles", interval[0]);
     if (interval[0] > LINE_RATE)
@@ -508,7 +536,7 @@ module hsc_tb;
 
   task automatic run_stalls();
     int hold;
-    start("mixed", 60000);
+    start("mixed", 4, 60000);
     fetch.ready_percent = 60;
     fetch.latency_min = 1;
     fetch.latency_max = 40;
@@ -527,27 +555,37 @@ module hsc_tb;
     wait_done(4);
   endtask
 
-  task automatic hold_at_pass(input int pass);
-    wait_headers(1);
-    wait_words(0, downlink.pass_word(pass));
+  task automatic hold_at_pass(input int block, input int pass);
+    wait_headers(block + 1);
+    wait_words(block, downlink.pass_word(pass));
     downlink.hold_low = 1'b1;
   endtask
 
-  // Block 0 is held at the index of pass 1 until block 1 is requested, so the transform runs a block ahead
-  // of the coder and waits on the slots of block 0. It is then held again at the index of pass 7, for longer
-  // than the transform would need to reach the projection of pass 7 of block 1 if slot 6 were free.
+  // Block 0 is held at the index of pass 11, where every refetch of block 0 can be answered, so block 1
+  // starts. The hold lasts until the transform of block 1 would have reached the projection of pass 11 if
+  // slot 10 were free. Block 1 ends the acquisition. It is held at the index of pass 10, which keeps the
+  // refetch buffer of pixel 12 busy until the transform has ended, so the refetch of pixel 12 must still be
+  // answered although block 2 never arrives.
   task automatic run_backlog();
-    start("lowrank", 75000);
+    longint held;
+    start("lowrank", 2, 85000);
+    fetch.latency_min = 150;
+    fetch.latency_max = 250;
     configure(12, 12);
     write_reg(CTRL, 32'd1);
-    hold_at_pass(1);
+    hold_at_pass(0, 11);
     wait_requests(2);
-    downlink.hold_low = 1'b0;
-
-    hold_at_pass(7);
     repeat (BACKLOG_HOLD) @(posedge clk);
     downlink.hold_low = 1'b0;
+
+    hold_at_pass(1, 10);
+    held = cycles;
+    while (block_requests < 3 && cycles < held + LAST_BLOCK_HOLD)
+      @(posedge clk);
+    downlink.hold_low = 1'b0;
+    $display("%0d: block 1 held for %0d cycles", cycles, cycles - held);
     wait_done(2);
+    wait_requests(3);
   endtask
 
   // Writes back to back, cycling through the given writes, from a little before the predicted request of
@@ -573,7 +611,7 @@ module hsc_tb;
 
   task automatic run_reconfig();
     longint estimate;
-    start("mixed", 70000);
+    start("mixed", 6, 70000);
     configure(1, 16);
     write_reg(CTRL, 32'd1);
     wait_requests(1);
@@ -594,7 +632,7 @@ module hsc_tb;
   endtask
 
   task automatic run_core_reset();
-    start("mixed", 40000);
+    start("mixed", 2, 40000);
 
     // even number of writes, each register twice
     write_reg(PIXELS, 32'd16);
@@ -611,6 +649,9 @@ module hsc_tb;
     expect_status(1'b0, 0, 1'b0);
     wait_done(1);
 
+    // short pulses while block 0 starts again and again
+    sweep_core_reset(1);
+
     // odd number of writes, then mid-output
     wait_requests(2);
     write_reg(WIDTH, 32'd16);
@@ -622,7 +663,7 @@ module hsc_tb;
   endtask
 
   task automatic run_apb_reset();
-    start("mixed", 40000);
+    start("mixed", 3, 40000);
 
     // odd number of writes, reset in mid-load
     write_reg(PIXELS, 32'd1);
@@ -649,7 +690,9 @@ module hsc_tb;
     wait_done(2);
     expect_no_request(1500);
 
-    // reset values throughout
+    // short pulses while the core asks for snapshots, then a block with p from the last write
+    sweep_apb_reset(1);
+    check_registers();
     write_reg(CTRL, 32'd1);
     wait_headers(3);
     wait_words(2, 24);
@@ -657,7 +700,7 @@ module hsc_tb;
 
   task automatic run_registers();
     logic [7:0] unmapped[3] = '{8'h14, 8'h40, 8'hFC};
-    start("mixed", 20000);
+    start("mixed", 2, 20000);
 
     // reset values
     expect_reg(CTRL, 32'h0);
@@ -713,10 +756,20 @@ module hsc_tb;
     wait_done(2);
     expect_status(1'b0, 2);
     check_registers();
+
+    // In test mode both resets reach the registers straight from their pins, so an access right after
+    // presetn has no wait states and STATUS follows rst_n.
+    test_mode = 1'b1;
+    pulse_apb_reset();
+    expect_reg(CTRL, 32'd0);
+    check_registers();
+    pulse_core_reset();
+    expect_status(1'b0, 0);
+    test_mode = 1'b0;
   endtask
 
   task automatic run_scene(input string scene, input int pixels[], input int widths[], input longint limit);
-    start(scene, limit);
+    start(scene, pixels.size(), limit);
     play(pixels, widths);
   endtask
 
