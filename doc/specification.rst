@@ -661,11 +661,21 @@ Pins
    * - ``dl_*``
      - south edge, x from 20 to 540 um
      - met2
-   * - clocks, resets, ``apb_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   * - ``clk``
+     - west edge, y = 860 um, level with the lane channel
+     - met3
+   * - ``pclk``, resets, ``apb_*``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - west edge
      - met3
 
 The notch pins are placed at explicit locations on the notch boundary, inside the rectangular die.
+
+Clock tree
+----------
+
+Most ``clk`` sinks sit in the lane channel and beside the banks, so ``clk`` enters the west edge level with the channel and its trunk runs east to the root of the tree. The flow's hook repeats that trunk (one repeater in at most 400 um), and the tree builder puts a repeater every 600 um on its own trunks and clusters leaves of up to 30 sinks within 100 um. Each clock gate (``hsc_clock_gate``) drives a subtree of its own. The tree builder puts the SRAMs' clock pins on a tree of their own, so the hook then compares each macro's ``clk0`` and ``clk1`` arrival with the mean arrival at the input and read registers of its wrapper, and delays a pin that is early by more than 90 ps with clkbuf_2 cells at the pin. ``pclk`` drives only the APB registers at the west edge and gets a small tree of its own.
+
+After the tree the constraints are read again, so that the port budgets count from the mean arrival at the port registers, and setup is repaired at ss and hold at ff with plain buffers only.
 
 Power grid
 ----------

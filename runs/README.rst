@@ -116,5 +116,49 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 in mode
      -
      -
      - bench-and-mutants.rst
+   * - P4
+     - working tree after bb1fd82
+     - detailed placement, global route
+     - +0.262
+     - 0
+     - -0.054
+     - 0
+     - not run
+     - 39,693
+     - 390,618
+     - route-and-tree-trials.rst
+   * - B
+     - as the first synthesis of P4
+     - routability-driven placement, global route
+     - +0.825
+     - 0
+     - -0.012
+     - 0
+     - not run
+     -
+     - 397,485
+     - route-and-tree-trials.rst
+   * - C1, C1b
+     - as P4
+     - clock tree and its repair
+     - -1.887, then -0.119 (flow, both corners)
+     -
+     - +0.050
+     - not run
+     - not run
+     -
+     - 480,128 with 9,625 hold buffers (C1b)
+     - route-and-tree-trials.rst
+   * - C2 to C5
+     - as B
+     - clock tree only, four settings
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - route-and-tree-trials.rst
 
 Synthesized counts include the ten macros. P2 was run with its own build folder on the recipe of S2 before the multiplier was rebalanced.

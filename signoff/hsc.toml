@@ -27,6 +27,21 @@ model = ["sim/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["sim/macros/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[5]", "apb_prdata[6]", "apb_prdata[7]", "apb_prdata[8]", "apb_prdata[9]", "apb_prdata[10]", "apb_prdata[11]", "apb_prdata[12]", "apb_prdata[13]", "apb_prdata[14]", "apb_prdata[15]"]
+reason = "no register has a field in read-data bits 15 to 5, so they always read 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word-aligned, so the byte address bits select nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["fetch_rdata[12]", "fetch_rdata[13]", "fetch_rdata[14]", "fetch_rdata[15]", "fetch_rdata[28]", "fetch_rdata[29]", "fetch_rdata[30]", "fetch_rdata[31]", "fetch_rdata[44]", "fetch_rdata[45]", "fetch_rdata[46]", "fetch_rdata[47]", "fetch_rdata[60]", "fetch_rdata[61]", "fetch_rdata[62]", "fetch_rdata[63]"]
+reason = "each 16-bit sample field carries a 12-bit sample in bits 11 to 0; bits 15 to 12 are unused"
+
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
