@@ -160,5 +160,16 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 in mode
      -
      -
      - route-and-tree-trials.rst
+   * - B2, M3, V1
+     - 020a22d
+     - bench, mutants, coverage
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench-and-mutants.rst
 
 Synthesized counts include the ten macros. P2 was run with its own build folder on the recipe of S2 before the multiplier was rebalanced.

@@ -47,3 +47,36 @@ Random starts
 -------------
 
 From a random start (``+verilator+rand+reset+2``, seed 13) the load's beat counter never took its reset. Its clock gate was closed during reset and the synchronized reset never fell, because it started at 0. Every clock gate now opens while its reset is held, and seeds 5, 13, 17 and 23 pass in workload, core_reset, apb_reset and stalls. Gate-level simulation has not been run yet.
+
+Directed cases for R11 to R14 (B2, M3, V1)
+-------------------------------------------
+
+The fetch model now ends each acquisition: it takes the request for the block after the last one and never answers it, as an in-order controller does for a block that is not in the frame buffer yet. It also keeps to the retention rule of the interface and scrambles block n once it takes the request for block n + 1. ``backlog`` was changed to end the acquisition after block 1 with the downlink held at its pass 10, so that the last refetches of the last block come late.
+
+On the RTL of bb1fd82, ``backlog`` fails, as R11 and R12 predict::
+
+    pixel request for block 1, freed when block 2 was requested at 708768.750 ns
+
+With the retention check switched off in a scratch copy, the same run hangs until the watchdog at 85,000 cycles. On the fixed RTL (020a22d) block 2 is requested 378 cycles after the hold ends, once pixel 12's refetch has returned, and block 1 ends with ``dl_last``.
+
+The reset runs sweep 80 pulses of 12.5 ns over the capture edges of the crossings, each followed by an APB access in the first cycle after release. The assertions ``snapshot_stable`` and ``status_stable`` (held copy unchanged over the two edges before each capture) did not fire on the old RTL in these runs, and each fires on a copy with the acknowledge synchronizer removed. R14 rests on the counted margins in the specification rather than on a failing run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - result
+   * - B2
+     - ``signoff run --only design,bench``, 020a22d
+     - design 14 of 14, bench 15 of 15 (11 runs), ``bench_block_cycles`` = 26,836, 15.4 s of simulation
+   * - M3
+     - ``signoff run --only design,bench,mutants``, 020a22d
+     - 26 of 30 caught (3 proved equivalent), 16 of 20 in control, both bars met
+   * - V1
+     - ``signoff run --only design,bench,coverage``, 020a22d
+     - lines 99.3% (1,350 of 1,360), branches 99.0% (496 of 501), no exclusion
+
+The ten lines and five branches left are the default arm of the coder's phase case (codes 14 and 15 are never loaded), the 24-bit saturation of x' and of the brightness in the lane (the largest residual spectrum stays below 2^23), and the upper clamp of vq in the quantizer (no projection exceeds 1). They stay in the figures, since the bar is met without exclusions.
+
+Weak points: ``backlog``'s holds are fixed cycle counts chosen for the present block timing, not events at the ports. The new reset guards change only timing, so a mutant that sticks the core guard on survives. The old case of two refetches queued behind a load can no longer happen.
