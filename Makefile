@@ -19,8 +19,9 @@ model-test:
 bench:
 	signoff run signoff/hsc.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
 
+# Coverage joins the function checks from RTL freeze on.
 function:
-	signoff run signoff/hsc.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/hsc.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # PLACED DESIGN
 early: legal

@@ -35,17 +35,18 @@ Open: clock tree, routing, parasitic extraction, the full sign-off run in both m
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, cell-list and floorplan-check tests, `signoff run --only lock,design,bench,mutants`, the flow through detailed placement, the cell and floorplan checks on the placed database and `signoff run --early` |
+| `make ci` | the test command: model self-test, the tests of the cell-list, floorplan and own sign-off scripts, `signoff run --only lock,design,bench,mutants,coverage`, the flow through detailed placement, the cell and floorplan checks on the placed database and `signoff run --early` |
+| `make signoff` | the flow to GDS, then `signoff run signoff/hsc.toml` and the own checks on the routed database (scan shift, four-state reset run, approved cells, hold-buffer share, utilization and floorplan); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make synth`, `make floorplan`, `make place`, `make legal` | the flow stages, each redone only when the content of its inputs changes |
-| `make flow-report` | timing, cell count and a picture of the placed design |
+| `make synth`, `floorplan`, `place`, `legal`, `cts`, `grt`, `route`, `finish` | the flow stages, each redone only when the content of its inputs changes |
+| `make flow-report`, `make congestion` | timing, cell count and a picture of the placed design, and its global route |
 | `make vectors` | regenerate `tests/cases/` from the reference model |
 
 `.ci/run` installs what it needs and calls `make ci`. The build goes to `build/`.
 
 ## Tools
 
-The flow needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, Verilator 5, KLayout, Python 3 with NumPy, sky130A with sky130_fd_sc_hd and sky130_sram_macros (`$PDK_ROOT`), and the `signoff` command, which is the project's sign-off. Only a SIGNOFF PASS from `signoff run signoff/hsc.toml` counts as signed off.
+The flow needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout, Python 3 with NumPy, sky130A with sky130_fd_sc_hd and sky130_sram_macros (`$PDK_ROOT`), and the `signoff` command, which is the project's sign-off. Only a SIGNOFF PASS from `signoff run signoff/hsc.toml` counts as signed off.
 
 ## Layout of the repository
 
