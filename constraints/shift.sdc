@@ -68,6 +68,16 @@ set_input_delay {*}$apb_ports -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$apb_ports -max 10.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_ports -min 0.0 [get_ports {scan_out[7]}]
 
+# CROSSINGS
+# No scan chain crosses between clk and pclk, so the only paths between them are the handshakes and
+# snapshots, which the flops ignore while they shift. They keep the mission mode's bound of one core period
+# without clock latency, and have no hold check.
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# Hold between the clocks is not defined for those paths.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
 # RESETS
 # The raw resets are asynchronous pins, here reaching every flop through the bypass, bounded by one core period.
 set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_n presetn}]

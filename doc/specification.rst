@@ -594,7 +594,15 @@ The outline is an L: a 3,620 by 2,410 um rectangle (3:2) whose north-east corner
 Sizes
 -----
 
-The first outline follows the plan: the ten macros total 2.752 mm2 (nine 683.10 x 416.54 um and one 479.78 x 397.50 um), about 0.42 mm2 of synthesized cells and 0.068 mm2 of taps give (0.42 + 0.068 + 2.752) / 7.154 = 45.3% over the L. Scan, the clock tree, repair and hold buffers add about a fifth to the cell area, so the outline is frozen later from the cell area of the first routed database, for 46% over the L (design review R9).
+The first outline follows the plan: the ten macros total 2.752 mm2 (nine 683.10 x 416.54 um and one 479.78 x 397.50 um), about 0.42 mm2 of synthesized cells and 0.068 mm2 of taps give (0.42 + 0.068 + 2.752) / 7.154 = 45.3% over the L. Scan, the clock tree, repair and hold buffers add about a fifth to the cell area, so the outline is frozen from the cell area of the first routed database, for 46% over the L (design review R9).
+
+Utilization is counted as the floorplan check counts it: cells (standard cells, taps and antenna diodes, no fill) and macros over the L-shaped core, which is the core area less the notch and its row-free margin (7.027 mm2 at 3,620 x 2,410 um). The first routed database (run F1) holds 0.4955 mm2 of standard cells and 0.0680 mm2 of taps, which gives (0.4955 + 0.0680 + 2.7516) / 7.027 = 47.2%. The frozen outline keeps the 3:2 ratio, the notch shares and the core margins, and grows until the same cells reach 46%. Taps grow with the row area outside the macros. With W the die width and H = 2W/3:
+
+* L core(W) = (W - 20.24)(H - 21.76) - 0.18 W H in um2, the core less the notch with its row-free margin, as the check counts it.
+* taps(W) = 0.0680 x (L core(W) - 2.7516) / (7.027 - 2.7516) mm2.
+* (0.4955 + taps(W) + 2.7516) / L core(W) = 0.46.
+
+The solution is W = 3,664.8 um and H = 2,443.2 um, an 8.954 mm2 die with a 7.213 mm2 L core. The frozen outline is therefore 3,665 x 2,443 um (8.954 mm2), with the notch at x >= 2,199 um and y >= 1,343.7 um. The macro rows keep their offsets from the south and west edges, and the extra 45 um of width widens the east margin and the bank gaps.
 
 Macros
 ------

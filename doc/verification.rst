@@ -98,4 +98,14 @@ Coverage
      - upper clamp of vq
      - q has the largest brightness, so the projection of any residual on q is at most 1, and only q itself reaches it. U is exact to about 2^-22, far inside the half LSB that rounding above 2^(W-2) would need
 
-Not run yet: gate-level simulation, the scan shift simulation through all eight chains and the four-state reset run.
+Checks on the layout
+====================
+
+These ran on the routed database of run F1 (``runs/full-pass-f1.rst``):
+
+* Sign-off's gate-level simulation of the bench on the final netlist (22 items) passed.
+* ``tests/scan/scan_shift.py`` traces each chain from ``scan_in`` to ``scan_out`` and shifts a random pattern through all eight at 20 MHz in Icarus, on the final netlist with the kit's cell models. Every chain returned its input delayed by its traced length.
+* ``tests/reset/reset_run.py`` holds both resets low for 16 cycles in a four-state Icarus run of the synthesized netlist and checks that no control output is X or Z from 50 ns on. The RTL itself cannot be read by Icarus 13 (a generate-scope type in ``hsc_multiplier``), so the netlist stands in.
+* ``flow/check_hold_share.py`` counts the hold repair's buffers (named ``hold<N>``) against all standard cells, taps, fill and decap left out.
+
+``make test-own`` shows each of these scripts failing on a bad input: a chain cut in the netlist, a flop that cannot shift, a register behind ``dl_valid`` without its reset, and a case with too many hold buffers.

@@ -1,4 +1,5 @@
 # Run as: klayout -zz -r flow/layout_png.py -rd def_file=PLACE.def -rd out=PNG -rd lefs="TECH.lef CELLS.lef ..."
+# Add -rd wires=1 to draw the signal routing of a routed DEF.
 import os
 
 import pya
@@ -15,7 +16,8 @@ config.produce_cell_outlines = False
 config.produce_placement_blockages = True
 config.placement_blockage_layer = "BLOCKAGES (201/0)"
 config.produce_obstructions = False
-config.produce_routing = False
+draw_wires = globals().get("wires", "0") == "1"
+config.produce_routing = draw_wires
 config.produce_special_routing = False
 config.produce_labels = False
 config.produce_lef_labels = False
@@ -65,6 +67,9 @@ with open(def_file) as handle:
 # LAYERS
 styles = {"DIE": (0x000000, 1, 1), "CELLS": (0x2f6fd0, 0, 0), "MACROS": (0x8a8a8a, 0, 1),
           "BLOCKAGES": (0xd03030, 5, 1)}
+if draw_wires:
+    styles.update({"met1": (0xb0c8f0, 0, 0), "met2": (0xe8b070, 0, 0), "met3": (0x90d090, 0, 0),
+                   "met4": (0xd090d0, 0, 0)})
 view.clear_layers()
 for index in layout.layer_indexes():
     name = layout.get_info(index).name or ""

@@ -171,5 +171,16 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 in mode
      -
      -
      - bench-and-mutants.rst
+   * - F1
+     - 020a22d
+     - GDS and the full sign-off run
+     - -2.129 (ss)
+     - -110.1
+     - -0.122 (tt)
+     - 0
+     - 0 router markers
+     - 39,596 placed, 59,145 routed
+     - 390,414 placed, 495,508 routed
+     - full-pass-f1.rst
 
 Synthesized counts include the ten macros. P2 was run with its own build folder on the recipe of S2 before the multiplier was rebalanced.

@@ -2,34 +2,47 @@
 
 Burdock-HSC is the hyperspectral block compressor of a small-satellite pushbroom imager. It takes blocks of 64 pixels by 64 bands of 12-bit samples from the frame-buffer controller, extracts up to 16 pixels by an orthogonal-projection transform, and sends the centroid, the selected pixels' spectra and the projection coefficients as Golomb-Rice codes to the downlink packetizer. It is one flat block, `hsc`, on sky130hd at 80 MHz, with ten SRAM macros in an L-shaped outline and only the approved cell list.
 
-![Placed layout](runs/place.png)
+![Routed layout of run F1: macros grey, cells blue, met1 to met4 in light colours, the notch hatched](runs/route.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, the plan review is `doc/design_review.rst` and the integration notes are `doc/integration.rst`.
 
 ## Status
 
-Figures below come from the runs recorded in `runs/` on the RTL and flow of commit baabeb4 (run P3 and its global route G3, bench B1, mutants M2). Nothing has been routed yet, so the design is **not signed off**: the only sign-off runs so far are `signoff run --only lock,design,bench,mutants` and `signoff run --early` on the placed database, both of which pass. Timing figures rest on placement estimates and on the SRAMs' typical-only Liberty, so they are estimates.
+RTL is frozen at commit 020a22d. After freeze, an RTL change needs a reason from a report, a review or a failing test, and CI runs coverage with the bench.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| throughput, 12-pixel block | at most 31,250 cycles | 26,836 cycles | B1 |
-| pass turnaround | at most 100 cycles | 74 cycles, asserted in every pass | B1 |
-| core clock at ss_100C_1v60 | 12.5 ns, 0.4 ns setup uncertainty | WNS +0.78 ns after detailed placement | P3 |
-| APB clock | 20 ns, 0.6 ns uncertainty | WNS +6.1 ns after detailed placement | P3 |
-| hold at ff, 50 ps uncertainty | met | not run (no clock tree yet) | |
-| scan shift | 20 MHz, eight chains | eight chains of 691 to 692 flops stitched, shift timing not run | P3 |
-| size | about 38,000 placed cells | 39,642 at LANES = 4 | P3 |
-| utilization over the L | 46% | 45.7% (outline not yet frozen) | P3 |
-| global route, met1 to met4 | no overflow | 1,228 overflow, at the west half of the lane channel, the R4 to R5 gap and the band above R5 | G3 |
-| approved cells only | no other cell | synthesized netlist and placed database pass | P3 |
-| hold buffers | under 8% of cell area | not run | |
-| static IR drop | within 3% per rail | not run | |
-| bench mutants | 26 of 30, 14 of 20 in control | pass | M2 |
-| coverage | 90% of lines and branches | not run | |
+The figures below come from run F1: that RTL through the flow of commit 16c93c8 to GDS, then `signoff run signoff/hsc.toml` in full (both modes, three corners) and the project's own checks on the routed database. The bench, mutant and coverage figures come from the same sign-off run. The design is **not signed off**. The verdict is SIGNOFF OPEN, with every miss listed in `signoff/pending` with its figure and cause. The SRAMs have a typical-only Liberty, so every timing figure that crosses a macro is an estimate.
 
-`signoff/pending` lists one item: the specification's planned size in the locked limits (76,000 cells) is twice the requirements' figure of about 38,000, so the size check is looser than intended.
+| target | specification | measured (F1) |
+|---|---|---|
+| throughput, 12-pixel block | at most 31,250 cycles | 26,836 cycles |
+| pass turnaround | at most 100 cycles | 74 cycles, asserted in every pass |
+| core clock, setup | 12.5 ns at ss_100C_1v60, 0.4 ns uncertainty | -2.129 ns at ss (207 endpoints), +2.769 ns at tt, +3.843 ns at ff |
+| hold, func | 50 ps uncertainty, every corner | -0.090 ns at ss, -0.122 ns at tt, -0.083 ns at ff (3 to 75 endpoints) |
+| APB clock | 20 ns, 0.6 ns uncertainty | met in both modes at every corner |
+| scan shift | 20 MHz, eight chains | seven chains of 779 to 780 clk flops and one of 76 pclk flops, all shift in gate-level simulation; setup +4.616 ns at ss, hold as in func |
+| size | about 38,000 placed cells | 39,596 cells after placement; 59,145 after the tree, repair and 10,050 antenna diodes |
+| utilization over the L | 46% | 47.2% on the 3,620 x 2,410 um outline; the frozen outline for 46% is 3,665 x 2,443 um (8.954 mm2) |
+| routing | met1 to met4, no violation | no overflow, no router marker, no open or short |
+| antennas | no violation | one net over the side-area ratio |
+| slew, capacitance | Liberty and 1 ns | 2,389 pins over 1 ns at ss, 30 over their capacitance limit |
+| clock slew and port skew | 150 ps at tt, port registers within 500 ps of the mean | 1,131 ps on 146 pins, port registers up to 1.552 ns from the mean at ss |
+| approved cells only | no other cell | synthesized netlist, final netlist and routed database pass |
+| hold buffers | under 8% of cell area | 7.13% (6,995 buffers) |
+| static IR drop | within 3% per rail | 0.46% on VDD, 0.47% on VSS, from the strap ends |
+| DRC and LVS | clean | DRC_LVS |
+| bench mutants | 85% overall, control bar | 26 of 30, 16 of 20 in control |
+| coverage | 90% of lines and branches | 99.3% of lines, 99.0% of branches |
 
-Open: clock tree, routing, parasitic extraction, the full sign-off run in both modes, gate-level simulation, coverage, the scan shift simulation, the four-state reset run, the hold-buffer and IR checks, and the frozen outline. The placed logic gathers in the west half of the lane channel, and global routing overflows there and in the band above the banks (see `runs/place-p1-p3.rst`).
+Open, by class (each in `signoff/pending` or in `runs/full-pass-f1.rst`):
+
+* **Timing.** Setup at ss misses by 2.129 ns on 207 endpoints, mostly on nets from the residual store to the far banks. Hold misses by up to 0.122 ns on scan hops between bank wrappers. Both were repaired only on placement and global-route parasitics. The next step is an ECO stage on the routed database with extracted parasitics.
+* **Electrical.** Nets left overloaded after the antenna diodes and the routed wire break the slew and capacitance limits. The same ECO stage must run repair_design.
+* **Clock tree.** The tree is about 7 ns deep at ss and balances gated and ungated branches coarsely, so port registers spread by up to 1.55 ns and some gated leaves have slow clock pins. The next step is an own trunk to the clock gates.
+* **Antenna.** One SRAM address net is over the side-area ratio after five repair rounds.
+* **Outline.** The routed cells give 47.2% over the L. The frozen outline for 46% is 3,665 x 2,443 um (derived in `doc/specification.rst`, section Sizes) and takes effect in the next pass.
+* **Run time.** Detailed routing and its antenna rounds took 2 h 22 min of the 3 h 47 min flow.
+
+The locked planned size (76,000 cells) is twice the requirements' figure of about 38,000, so the size check cannot fail on it. This stands in `signoff/pending` under a project key.
 
 ## Use
 
