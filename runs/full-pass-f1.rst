@@ -63,7 +63,7 @@ Own checks on the routed database
 Sign-off
 --------
 
-``signoff run signoff/hsc.toml -j 12 --record`` on the routed database. Passed: lock, design, size, structure, equiv, rtl, bench (15 of 15), coverage, mutants, gatesim (22 of 22), crossings, placement, macros, grid, routing (no marker, open or short), corners, parasitics, power, ir (0.46% on VDD, 0.47% on VSS), lvs (11 of 11), sdc, constrained and exceptions. Failed::
+``signoff run signoff/hsc.toml -j 12 --record`` on the routed database. Passed: lock, design, size, structure, equiv, rtl, bench (15 of 15), coverage, mutants, gatesim (22 of 22), crossings, placement, macros, grid, routing (no marker, open or short), corners, parasitics, power (123.6 mW), ir (0.46% on VDD, 0.47% on VSS), lvs (11 of 11), drc (3 of 3, 50 minutes), goals, sdc, constrained and exceptions. The run ended SIGNOFF FAIL, since the rows for these misses were written into ``signoff/pending`` only after it started. Failed::
 
     FAIL  antenna      0 of 1 items passed
             fail nets: 1 nets break an antenna rule: net21178 on met4 at u_spectrum_mem.u_macro/addr1[4] (ratio 16071.33, at most 13435.72)
@@ -77,7 +77,7 @@ Sign-off
             fail setup/func/ss_100C_1v60: -2.129 ns (at least 0), u_residual_store.write_band[2]$_DFF_P_/Q to u_residual_store.u_bank_3.wdata0[19]$_DFF_P_/D; 207 of 12087 endpoints miss, by 110.1 ns in all
             fail hold/shift/ss_100C_1v60: -4.2147 ns (at least 0), u_apb_regs.snapshot_width[2]$_DFF_P_/Q to u_apb_regs.cfg_width[2]$_DFF_PN1_/D
 
-The shift-mode hold miss was in the constraints: with no chain crossing clocks any more, the only paths between ``clk`` and ``pclk`` in mode shift are the handshakes and snapshots, and ``constraints/shift.sdc`` timed them as synchronous paths on one tester clock. It now bounds them as the mission mode does. ``signoff run --only slack,constrained,exceptions,sdc`` on the same database (F1b) then passed constrained, exceptions and sdc, and the shift misses became the same scan hops as in mission mode:
+The shift-mode hold miss was in the constraints: with no chain crossing clocks any more, the only paths between ``clk`` and ``pclk`` in mode shift are the handshakes and snapshots, and ``constraints/shift.sdc`` timed them as synchronous paths on one tester clock. It now bounds them as the mission mode does. ``signoff run --only slack,constrained,exceptions,sdc,clocks,electrical,antenna --record`` on the same database (F1b), with the pending rows in place, passed constrained, exceptions and sdc and showed the other four OPEN. The shift misses became the same scan hops as in mission mode:
 
 .. list-table:: Worst slack by mode and corner (F1b, ns)
    :header-rows: 1

@@ -10,7 +10,7 @@ The specification is `doc/specification.rst`, the ports and registers are in `do
 
 RTL is frozen at commit 020a22d. After freeze, an RTL change needs a reason from a report, a review or a failing test, and CI runs coverage with the bench.
 
-The figures below come from run F1: that RTL through the flow of commit 16c93c8 to GDS, then `signoff run signoff/hsc.toml` in full (both modes, three corners) and the project's own checks on the routed database. The bench, mutant and coverage figures come from the same sign-off run. The design is **not signed off**. The verdict is SIGNOFF OPEN, with every miss listed in `signoff/pending` with its figure and cause. The SRAMs have a typical-only Liberty, so every timing figure that crosses a macro is an estimate.
+The figures below come from run F1: that RTL through the flow of commit 16c93c8 to GDS, then `signoff run signoff/hsc.toml` in full (both modes, three corners) and the project's own checks on the routed database. The bench, mutant and coverage figures come from the same sign-off run. The design is **not signed off**. The full run ended SIGNOFF FAIL on four checks (slack, electrical, clocks, antenna), because their rows were written into `signoff/pending` after it started. Rerun with those rows and the shift constraints of this commit (F1b), each of the four shows OPEN, and the other 25 checks of F1 passed, DRC and LVS among them. The SRAMs have a typical-only Liberty, so every timing figure that crosses a macro is an estimate.
 
 | target | specification | measured (F1) |
 |---|---|---|
@@ -29,7 +29,7 @@ The figures below come from run F1: that RTL through the flow of commit 16c93c8 
 | approved cells only | no other cell | synthesized netlist, final netlist and routed database pass |
 | hold buffers | under 8% of cell area | 7.13% (6,995 buffers) |
 | static IR drop | within 3% per rail | 0.46% on VDD, 0.47% on VSS, from the strap ends |
-| DRC and LVS | clean | DRC_LVS |
+| DRC and LVS | clean | DRC clean (3 of 3), LVS clean (11 of 11) |
 | bench mutants | 85% overall, control bar | 26 of 30, 16 of 20 in control |
 | coverage | 90% of lines and branches | 99.3% of lines, 99.0% of branches |
 
