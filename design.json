@@ -67,7 +67,8 @@
       "+test=flat",
       "+test=lowrank",
       "+test=extreme",
-      "+test=backlog"
+      "+test=backlog",
+      "+test=line"
     ]
   },
   "spec": "doc/specification.rst",

@@ -20,6 +20,9 @@ Runs
    * - workload
      - mixed scene, p = 12, W = 12, three blocks, fetch at a fixed latency, ``dl_ready`` high
      - ``FIGURE block_cycles`` (must not exceed 31,250), bit-exact streams
+   * - line
+     - one image line (scene ``line``, 16 blocks of 64 pixels), p = 12, W = 12, fetch at full rate with a fixed latency of four cycles, ``dl_ready`` high
+     - ``FIGURE line_cycles`` from the request of block 0 to the last word of block 15, which must not exceed 500,000 (one line at 160 lines/s), ``FIGURE block_cycles``, bit-exact streams for every block, the activity for the power figure
    * - pixels
      - p = 13, W = 8, then p = 16, W = 16
      - the pixel limit at four lanes kept under 31,250 cycles, the largest p, a new record for each block
@@ -77,7 +80,7 @@ Own checks
 Coverage
 ========
 
-``signoff run signoff/hsc.toml --only design,coverage`` counts what the eleven runs reach. The runs reach 99.3% of the lines (1,350 of 1,360) and 99.0% of the branches (496 of 501), against a bar of 90%. The points left are ones that no input can reach, for the reasons below.
+``signoff run signoff/hsc.toml --only design,coverage`` counts what the twelve runs reach. The runs reach 99.3% of the lines (1,350 of 1,360) and 99.0% of the branches (496 of 501), against a bar of 90%. The points left are ones that no input can reach, for the reasons below.
 
 .. list-table::
    :header-rows: 1

@@ -80,3 +80,63 @@ The reset runs sweep 80 pulses of 12.5 ns over the capture edges of the crossing
 The ten lines and five branches left are the default arm of the coder's phase case (codes 14 and 15 are never loaded), the 24-bit saturation of x' and of the brightness in the lane (the largest residual spectrum stays below 2^23), and the upper clamp of vq in the quantizer (no projection exceeds 1). They stay in the figures, since the bar is met without exclusions.
 
 Weak points: ``backlog``'s holds are fixed cycle counts chosen for the present block timing, not events at the ports. The new reset guards change only timing, so a mutant that sticks the core guard on survives. The old case of two refetches queued behind a load can no longer happen.
+
+Line run (B3, M4, V2)
+---------------------
+
+The run ``line`` carries one image line at full rate: the 16 blocks of the scene ``line`` (1,024 pixels) at p = 12 and W = 12, with every fetch request answered after four cycles and no gap between beats, and ``dl_ready`` held high. Each block's stream is matched word by word against the model. The run prints ``block_cycles`` as the workload does, and ``line_cycles`` from the request of block 0 to the last word of block 15, which must not exceed 500,000 (one line at 160 lines/s).
+
+``signoff run signoff/hsc.toml --only lock,design,bench --out build/signoff/line -v`` on e62be57 with the line run added::
+
+    PASS  bench        16 of 16 items passed, 125 s
+            pass run/test=line: BENCH PASS
+    figures: bench_block_cycles=26836 bench_min_block_cycles=26836 bench_max_block_cycles=26836
+             bench_line_cycles=4.2952e+05 ... rtl_simulation_s=25.567
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - workload
+     - line
+   * - largest block interval
+     - 26,836
+     - 26,836
+   * - line, request of block 0 to the last word of block 15
+     - not measured
+     - 429,525 (limit 500,000)
+   * - simulation time
+     - 2.9 s
+     - 12.6 s
+
+The twelve runs take 25.6 s of simulation together, against 40 s allowed. The sixteen intervals of the line are 26,835 or 26,836 cycles, so the block time does not depend on the scene, and the line keeps 14% margin. The last word of block 15 leaves 158 cycles after the request of block 16.
+
+Both checks of the run were seen to fail in scratch copies under ``build/``, which are not kept:
+
+* one bit of word 200 of block 9 flipped in a copy of the expected streams::
+
+    BENCH FAIL: downlink: block 9 word 200 is 634e3944, expected 634f3944 at 3182318.750 ns
+
+* a fetch latency of 4,500 cycles in a copy of the bench, which stretched every block interval to 36,778 cycles::
+
+    BENCH FAIL: line: the line took 588698 cycles at 7359168.750 ns
+
+``signoff run signoff/hsc.toml --only lock,design,bench,mutants,coverage --out build/signoff/line_function -j 4`` then ended SIGNOFF PARTIAL with all five checks passed, in 12 min 25 s on four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - result
+   * - B3
+     - bench, 12 runs
+     - 16 of 16, ``bench_block_cycles`` = 26,836, ``bench_line_cycles`` = 429,525, 25.9 s of simulation
+   * - M4
+     - mutants
+     - 26 of 30 caught (3 proved equivalent), 16 of 20 in control, 743 s
+   * - V2
+     - coverage
+     - lines 99.3% (1,350 of 1,360), branches 99.0% (496 of 501), as in V1
+
+The line run reaches no line or branch that the other runs miss, and the mutant counts equal those of M3. It was added for the throughput of a whole line and for the power activity, not for coverage. The power check now takes its activity from this run, which is about five times as long as the workload. Neither gate-level simulation of the line run nor the power check with it has been run yet.

@@ -5,6 +5,8 @@ module hsc_tb;
   localparam realtime PCLK_HALF = 9.987;  // 0.13% fast, so the phase against clk drifts through every value
   localparam realtime PCLK_START = 3.3;
   localparam int LINE_RATE = 31250;
+  localparam int LINE_BLOCKS = 16;
+  localparam int LINE_PERIOD = 500000;    // one line at 160 lines/s
   localparam int SNAPSHOT_WINDOW = 256;   // clk cycles allowed from a snapshot to its block request
   localparam int STATUS_LAG = 24;         // pclk cycles allowed for STATUS to follow the core
   localparam int RESET_WAITS = 4;         // wait states allowed on the first access after presetn
@@ -195,6 +197,7 @@ module hsc_tb;
   bit [143:0]      allowed [int];         // configurations that block k may carry
   int              header_pixels [int];
   int              pixel_requests [int];
+  longint          done_cycle [int];      // cycle of the last word of block k
 
   function automatic void note_block_request(int block);
     realtime now = $realtime;
@@ -255,6 +258,7 @@ module hsc_tb;
     int block;
     block = blocks_done - 1;
     if (block >= 0) begin
+      done_cycle[block] = cycles;
       $display("%0d: block %0d checked", cycles, block);
       if (!pixel_requests.exists(block))
         pixel_requests[block] = 0;
@@ -270,6 +274,7 @@ module hsc_tb;
     allowed.delete();
     header_pixels.delete();
     pixel_requests.delete();
+    done_cycle.delete();
   end
 
   always @(posedge rst_n)
@@ -524,6 +529,28 @@ module hsc_tb;
     $display("FIGURE block_cycles %0d", largest_interval(3));
     if (largest_interval(3) > LINE_RATE)
       fail($sformatf("a 12-pixel block took %0d cycles", largest_interval(3)));
+  endtask
+
+  // One image line at full rate, with the line's blocks in order and the same port settings as the workload.
+  task automatic run_line();
+    longint block_cycles;
+    longint line_cycles;
+    start("line", LINE_BLOCKS, 540000);
+    write_reg(PIXELS, 32'd12);
+    write_reg(WIDTH, 32'd12);
+    write_reg(CTRL, 32'd1);
+    wait_done(LINE_BLOCKS);
+    wait_requests(LINE_BLOCKS + 1);
+
+    // The stamp of the last block is written by its own process, which may run after this one in the same step.
+    while (!done_cycle.exists(LINE_BLOCKS - 1))
+      @(posedge clk);
+    block_cycles = largest_interval(LINE_BLOCKS);
+    line_cycles = done_cycle[LINE_BLOCKS - 1] - request_cycle[0];
+    $display("FIGURE block_cycles %0d", block_cycles);
+    $display("FIGURE line_cycles %0d", line_cycles);
+    if (line_cycles > LINE_PERIOD)
+      fail($sformatf("the line took %0d cycles", line_cycles));
   endtask
 
   task automatic run_pixels();
@@ -788,6 +815,7 @@ module hsc_tb;
       "lowrank": run_scene("lowrank", '{4, 4}, '{8, 8}, 35000);
       "extreme": run_scene("extreme", '{1, 12}, '{12, 8}, 45000);
       "backlog": run_backlog();
+      "line": run_line();
       default: fail("unknown test");
     endcase
     pass();
