@@ -71,11 +71,10 @@ module hsc_residual_store #(
   logic                   write_tag_active;
 
   logic [WRITERS-1:0]       write_valid;
-  logic [5:0]               write_pixel;
-  logic [5:0]               write_band;
+  logic [7:0][5:0]          write_pixel;    // one copy for each bank
+  logic [7:0][5:0]          write_band;
   logic [WRITERS-1:0][23:0] write_data;
   logic [WRITERS-1:0]       write_valid_next;
-  logic [2:0]               write_rotation;
 
   logic [7:0]             bank_read;
   logic [7:0][8:0]        bank_read_address;
@@ -257,14 +256,22 @@ module hsc_residual_store #(
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (load_write_valid) begin
-      write_pixel <= load_write_pixel;
-      write_band <= load_write_band;
-    end else begin
-      write_pixel <= write_tag_pixel[WRITE_LATENCY];
-      write_band <= write_tag_band[WRITE_LATENCY];
+  // Each bank gets its own copy of the write address, so that the rotation and the address are formed beside
+  // it. With one copy, that register drove the crossbars of all eight banks, up to 2.6 mm apart, and held the
+  // worst setup path of run F1. The keep attribute stops synthesis from merging the copies again.
+  for (genvar bank = 0; bank < 8; bank++) begin : g_write_address
+    (* keep *) always_ff @(posedge write_clk) begin
+      if (load_write_valid) begin
+        write_pixel[bank] <= load_write_pixel;
+        write_band[bank] <= load_write_band;
+      end else begin
+        write_pixel[bank] <= write_tag_pixel[WRITE_LATENCY];
+        write_band[bank] <= write_tag_band[WRITE_LATENCY];
+      end
     end
+  end
+
+  always_ff @(posedge write_clk) begin
     for (int writer = 0; writer < WRITERS; writer++) begin
       if (load_write_valid && writer < 4) begin
         write_data[writer] <= {4'h0, load_write_samples[writer], 8'h00};
@@ -275,14 +282,12 @@ module hsc_residual_store #(
   end
 
   // WRITE CROSSBAR
-  assign write_rotation = write_pixel[2:0] + write_band[2:0];
-
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
       logic [2:0] writer;
-      writer = 3'(bank) - write_rotation;
+      writer = 3'(bank) - (write_pixel[bank][2:0] + write_band[bank][2:0]);
       bank_write[bank] = 1'b0;
-      bank_write_address[bank] = {write_pixel + 6'(writer), write_band[5:3]};
+      bank_write_address[bank] = {write_pixel[bank] + 6'(writer), write_band[bank][5:3]};
       bank_write_data[bank] = {8'h00, write_data[0]};
       for (int source = 0; source < WRITERS; source++) begin
         if (32'(writer) == source) begin
