@@ -22,8 +22,11 @@ export SDC_FILE = $(HSC_ROOT)/flow/flow.sdc
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(HSC_VIEWS)/$(sram).lef)
 export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/gds/$(sram).gds)
 export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(HSC_VIEWS)/$(sram)_TT_1p8V_25C_slow.lib)
-export CORNERS = slow fast
+# Hold is repaired at all three sign-off corners, so the typical one is a flow corner too.
+export CORNERS = slow typ fast
 export SLOW_LIB_FILES = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export TYP_LIB_FILES = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	$(foreach sram,$(SRAMS),$(HSC_VIEWS)/$(sram)_TT_1p8V_25C_typ.lib)
 export FAST_LIB_FILES = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
 	$(foreach sram,$(SRAMS),$(HSC_VIEWS)/$(sram)_TT_1p8V_25C_fast.lib)
 
@@ -44,8 +47,9 @@ export SYNTH_ARGS = -noabc
 export SYNTH_CANONICALIZE_TCL = $(HSC_ROOT)/flow/synth_fa.tcl
 
 # FLOORPLAN
-export DIE_AREA = 0 0 3620 2410
-export CORE_AREA = 10.12 10.88 3609.88 2399.12
+# The frozen outline of the specification (Sizes): 3,665 x 2,443 um for 46% over the L.
+export DIE_AREA = 0 0 3665 2443
+export CORE_AREA = 10.12 10.88 3654.88 2432.12
 export PRE_FLOORPLAN_TCL = $(HSC_ROOT)/flow/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(HSC_ROOT)/flow/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(HSC_ROOT)/flow/macro_place.tcl
@@ -56,6 +60,9 @@ export PDN_TCL = $(HSC_ROOT)/flow/pdn.tcl
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HSC_ROOT)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(HSC_ROOT)/flow/pins.tcl
+# Pins on the outer edges stand at least 10 um apart. Packed at the track pitch, the APB inputs' buffers
+# crowded the west edge and took the detailed router 27 iterations to clear (run F1).
+export PLACE_PINS_ARGS = -min_distance 10
 export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 

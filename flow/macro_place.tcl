@@ -53,10 +53,17 @@ for {set bank 0} {$bank < 8} {incr bank} {
 }
 
 # WEST ARM
-# S (mirrored, read port south) and C (write port south) stand over R4 and R5, 200 um above the arm, so that
-# the selection unit and the sequencer have a band between them and the top bank row.
-set box(S) [place_memory $spectrum_memory $row_start [expr {$arm_top + 200.0}] MX]
-set box(C) [place_memory $coefficient_memory [expr {$row_start + $bank_pitch}] [expr {$arm_top + 200.0}] R0]
+# S (mirrored, read port south) stands at the east end of the arm, over the lane channel's centre, since its
+# read port feeds the selection unit and, through it, every lane. C (write port south) stands at the west end,
+# next to the coder. Both sit 200 um above the south arm, so that the selection unit and the sequencer have a
+# band between them and the top bank row. In run F1, with S and C over R4 and R5, the lanes gathered at x 410
+# to 2,030 um, west of the bank rows' centre.
+set notch_x [expr {0.60 * $die_width}]
+set core_margin [ord::dbu_to_microns [expr {[[$block getCoreArea] xMin] - [$die xMin]}]]
+set spectrum_width [ord::dbu_to_microns [[$spectrum_memory getMaster] getWidth]]
+set spectrum_x [expr {$notch_x - $core_margin - 40.0 - $spectrum_width}]
+set box(S) [place_memory $spectrum_memory $spectrum_x [expr {$arm_top + 200.0}] MX]
+set box(C) [place_memory $coefficient_memory $row_start [expr {$arm_top + 200.0}] R0]
 
 # HALOS
 # A hard blockage over each macro's 10 um halo keeps global placement out of the rows that tapcell cuts there.

@@ -5,7 +5,7 @@ import re
 import sys
 
 SRAMS = ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"]
-FLOW_CORNERS = ["slow", "fast"]
+FLOW_CORNERS = ["slow", "typ", "fast"]
 ANTENNA_GATE_AREA = 0.06
 
 

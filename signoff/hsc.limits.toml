@@ -79,3 +79,7 @@ macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 3.0
 [[goal]]
 figure = "bench_block_cycles"
 max = 31250
+
+[[goal]]
+figure = "die_area_um2"
+max = 8953600
