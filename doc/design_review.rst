@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it. Each finding below has its failing case, the fix that the specification now carries, and the test or run that covers it. R11 to R14 come from a second review of the plan and the specification, made in the same way.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. Each finding below has its failing case, the fix that the specification now carries, and the test or run that covers it. R11 to R14 come from a second review of the plan and the specification, made in the same way. R15 to R22 come from a review of the clock tree and floorplan of the frozen outline, made on the specification and the change before the long routing run.
 
 .. list-table::
    :header-rows: 1
@@ -83,3 +83,43 @@ The plan was reviewed against the requirements before any design work, by workin
      - minor
      - After its own reset each side loads no held copy until its guard counter has run out (16 ``clk`` or 8 ``pclk`` cycles), as it already raised no request before then. The held copies keep no reset.
      - RTL assertions that every capture takes a copy stable over the two previous edges of the capturing clock, with reset pulses at the capture edges in the ``apb_reset`` and ``core_reset`` runs.
+   * - R15
+     - The port registers of ``clk`` lay up to 1.217 ns from their mean arrival at ss after a first balancing of gate groups only (66 of 181 over the 0.5 ns limit), and the balancing ended up to 0.516 ns short of its target.
+     - serious
+     - Every register's clock driver is a unit, nets that mix registers with other clock pins give the registers a buffer of their own, and six passes bring each unit to the latest one. The port figures count the clock gates whose enables come from ports.
+     - ``make clock-report`` at ss, tt and ff after the tree, and the sign-off ``clocks`` check on the routed database.
+   * - R16
+     - Registers behind the new register buffers (clkbuf_8) saw up to 310 ps of clock slew at tt, on 334 pins, against 150 ps.
+     - serious
+     - The timing-repair stage on the routed database makes every register buffer clkbuf_16.
+     - ``make clock-report`` and the sign-off ``clocks`` check on the routed database.
+   * - R17
+     - A copy of a clock gate takes its enable from the original's net, up to a tile away, and its own clock arrives before its registers, so the enable's setup shrinks and a late copy could take a hold miss.
+     - minor
+     - The latch's setup and hold on GATE are ordinary timing checks at every corner, and the enable nets get repair_design like any other net.
+     - The sign-off ``slack`` and ``electrical`` checks at all three corners.
+   * - R18
+     - Copies of clock gates exist only after synthesis, so the final netlist has more gates than the synthesized one.
+     - serious
+     - Each copy takes the clock, enable and test enable of the original, so every register keeps the same gated clock function.
+     - The sign-off ``equiv`` check on the tree's netlist and on the final netlist, and ``gatesim``.
+   * - R19
+     - With S at the east end of the west arm and the tree's chains at every leaf, global routing overflowed by 90 in the strip above the top bank row and at the notch corner.
+     - serious
+     - Clock nets may use met2, and met2 to met4 keep more of their tracks at global route.
+     - The global route's congestion report (no overflow) before detailed routing.
+   * - R20
+     - Mode shift holds both resets by case analysis, so the synchronizer bypass of ``test_mode`` is timed in no mode. A tester that pulses reset while ``test_mode`` is high relies on an untimed path.
+     - minor
+     - The integration notes state that the tester holds ``rst_n`` and ``presetn`` high while it shifts and resets the block only with ``test_mode`` low. A capture mode with a timed bypass is not defined; this stays open.
+     - Not covered by a run. Listed as open in the README.
+   * - R21
+     - Without diodes at global route, the SRAM inputs, whose antenna gate area exists only in the run-time LEF, may keep antenna misses that the detailed route's rounds do not clear.
+     - serious
+     - The detailed route repairs what its wires leave, and the timing-repair stage checks antennas after each of its routes and repairs again.
+     - The sign-off ``antenna`` check on the final database.
+   * - R22
+     - The specification's first insertion budget did not add up to its own target and left out the balancing chains.
+     - minor
+     - The budget is now given per part of the longest branch from the measured run, with the resulting insertion at each corner.
+     - ``make clock-report`` at each corner.

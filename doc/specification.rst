@@ -364,6 +364,8 @@ Modes and scan
 
 Every flop is a scan flop in one of eight chains (``scan_in[7:0]``, ``scan_out[7:0]``), stitched by location after placement. The ``pclk`` flops form the last chain alone, and the ``clk`` flops are balanced over the other seven, so no chain crosses between the two clocks. They reach the block through separate pins, and a hold check on one shared edge does not cover their skew outside the block (design review R13). The cell list has no latches outside clock gates, and no chain needs a lockup latch. No chain ends on the first stage of a synchronizer.
 
+While the chains shift, the tester holds ``rst_n`` and ``presetn`` high. Mode ``shift`` therefore sets both by case analysis, and no reset path is timed in it. Through the synchronizer bypass each pin would otherwise reach every flop's reset pin, where a hold cut has no reason that holds.
+
 Units
 =====
 
@@ -589,7 +591,7 @@ The parts board's list is built at build time by ``flow/approved_cells.py`` from
 Floorplan
 =========
 
-The outline is an L: a 3,620 by 2,410 um rectangle (3:2) whose north-east corner, 40% of the width by 45% of the height, holds the frame-buffer controller. The die stays a rectangle for the tools, and the notch (x >= 2,172 um, y >= 1,325.5 um, 1.570 mm2) is closed by a hard placement blockage and by routing obstructions on li1 and met1 to met5. No row enters it. The L itself covers 8.724 - 1.570 = 7.154 mm2.
+The outline is an L: a 3,665 by 2,443 um rectangle (3:2) whose north-east corner, 40% of the width by 45% of the height, holds the frame-buffer controller. The die stays a rectangle for the tools, and the notch (x >= 2,199 um, y >= 1,343.65 um, 1.612 mm2) is closed by a hard placement blockage and by routing obstructions on li1 and met1 to met5. No row enters it. The L itself covers 8.954 - 1.612 = 7.342 mm2. The first routed database (run F1) used the planned 3,620 by 2,410 um die, from which the outline below was frozen.
 
 Sizes
 -----
@@ -602,7 +604,7 @@ Utilization is counted as the floorplan check counts it: cells (standard cells, 
 * taps(W) = 0.0680 x (L core(W) - 2.7516) / (7.027 - 2.7516) mm2.
 * (0.4955 + taps(W) + 2.7516) / L core(W) = 0.46.
 
-The solution is W = 3,664.8 um and H = 2,443.2 um, an 8.954 mm2 die with a 7.213 mm2 L core. The frozen outline is therefore 3,665 x 2,443 um (8.954 mm2), with the notch at x >= 2,199 um and y >= 1,343.7 um. The macro rows keep their offsets from the south and west edges, and the extra 45 um of width widens the east margin and the bank gaps.
+The solution is W = 3,664.8 um and H = 2,443.2 um, an 8.954 mm2 die with a 7.213 mm2 L core. The frozen outline is therefore 3,665 x 2,443 um (8.954 mm2), with the notch at x >= 2,199 um and y >= 1,343.7 um. The macro rows keep their offsets from the south and west edges and their 80 um gaps, so the extra 45 um of width widens the east margin.
 
 Macros
 ------
@@ -627,26 +629,27 @@ Macros are found by master name, and banks by the ``u_bank_<n>`` part of their i
    * - R4, R5, R6, R7
      - MX
      - 559.82 + 763.14 (n - 4)
-     - 867.66
+     - 888.36
      - x0 + 683.10
-     - 1,284.20
+     - 1,304.90
    * - S
      - MX
-     - 559.82
-     - 1,528.40
-     - 1,039.60
-     - 1,925.90
+     - 1,668.88
+     - 1,542.20
+     - 2,148.66
+     - 1,939.70
    * - C
      - R0
-     - 1,322.96
-     - 1,523.16
-     - 2,006.06
-     - 1,939.70
+     - 559.82
+     - 1,543.86
+     - 1,242.92
+     - 1,960.40
 
 The channels follow from the data flow:
 
-* The lanes, crossbars and bank registers fill the 411 um channel between the bank rows (y 456 to 868 um). The bottom row's read ports face north into it and the top row's read ports face south into it.
-* S and C stand about 200 um north of the arm boundary, 239 to 244 um above the top bank row (design review R7). The selection unit and the sequencer sit in that band. S is mirrored so that its read port faces the band, and C keeps R0 so that its write port faces the band and its read port faces the coder to its north.
+* The lanes, crossbars and bank registers fill the 432 um channel between the bank rows (y 456 to 888 um). The bottom row's read ports face north into it and the top row's read ports face south into it. The bank rows span x = 560 to 3,532 um, so the channel's centre lies at x = 2,046 um.
+* S stands at the east end of the west arm, 40 um west of the notch's row edge, over the channel's centre, because its read port feeds the selection unit and through it every lane. C stands at the west end, next to the coder. In run F1, with S and C over R4 and R5, the lanes gathered at x = 410 to 2,030 um, up to 2 mm from the eastern banks.
+* S and C stand about 200 um north of the arm boundary, 237 to 239 um above the top bank row (design review R7). The selection unit and the sequencer sit in that band. S is mirrored so that its read port faces the band, and C keeps R0 so that its write port faces the band and its read port faces the coder to its north.
 * Bank rows keep 80 um gaps, under soft placement blockages, so that the mouths of the channels stay open for routing. The closest SRAMs are 80 um apart, against the 60 um that sky130 SRAMs need.
 * The west corridor (x below 560 um) carries the coder's downlink registers to the south edge.
 * A 10 um halo surrounds every macro.
@@ -661,10 +664,10 @@ Pins
      - edge
      - layer
    * - ``fetch_rdata``, ``fetch_rvalid``, ``fetch_rready``
-     - south-facing inner edge of the notch (y = 1,325.5 um), from x = 2,184 um eastward
+     - south-facing inner edge of the notch (y = 1,343.65 um), from x = 2,211 um eastward
      - met2
    * - ``fetch_req_valid``, ``fetch_req_ready``, ``fetch_req_kind``, ``fetch_req_addr``
-     - west-facing inner edge of the notch (x = 2,172 um), from y = 1,338 um northward
+     - west-facing inner edge of the notch (x = 2,199 um), from y = 1,356 um northward
      - met3
    * - ``dl_*``
      - south edge, x from 20 to 540 um
@@ -676,14 +679,41 @@ Pins
      - west edge
      - met3
 
-The notch pins are placed at explicit locations on the notch boundary, inside the rectangular die.
+The notch pins are placed at explicit locations on the notch boundary, inside the rectangular die. Pins on the outer edges stand at least 10 um apart, so that their input buffers do not crowd the edge (in run F1, packed at the track pitch, they took the detailed router 27 iterations to clear).
 
 Clock tree
 ----------
 
-Most ``clk`` sinks sit in the lane channel and beside the banks, so ``clk`` enters the west edge level with the channel and its trunk runs east to the root of the tree. The flow's hook repeats that trunk (one repeater in at most 400 um), and the tree builder puts a repeater every 600 um on its own trunks and clusters leaves of up to 30 sinks within 100 um. Each clock gate (``hsc_clock_gate``) drives a subtree of its own. The tree builder puts the SRAMs' clock pins on a tree of their own, so the hook then compares each macro's ``clk0`` and ``clk1`` arrival with the mean arrival at the input and read registers of its wrapper, and delays a pin that is early by more than 90 ps with clkbuf_2 cells at the pin. ``pclk`` drives only the APB registers at the west edge and gets a small tree of its own.
+Most ``clk`` sinks sit in the lane channel and beside the banks, so ``clk`` enters the west edge level with the channel and its trunk runs east to the root of the tree near the channel's centre. A clkbuf_16 stands at the pin, so that the port's driver sees one input, and the rest of the trunk gets a repeater every 1,000 um. ``pclk`` drives only the APB registers at the west edge and gets a small tree of its own.
 
-After the tree the constraints are read again, so that the port budgets count from the mean arrival at the port registers, and setup is repaired at ss and hold at ff with plain buffers only.
+Clock gates. Synthesis gives one clock gate (``hsc_clock_gate``) to each enable, wherever its registers lie, and some enables (the residual store's write and output registers, for example) reach registers beside all eight banks. Before the tree is built, the flow groups each gate's sinks in 400 um tiles, joins groups of fewer than eight sinks to the nearest one, gives every further group a copy of the gate on the same clock, enable and test enable, and places each gate at the centroid of its own sinks. Every gate becomes sdlclkp_4. A gated branch then costs one gate delay and a local tree more than an ungated one.
+
+Tree. The tree builder puts a repeater every 1,000 um on its trunks and clusters leaves of up to 30 sinks within 100 um. Clock gates and SRAM pins are its macro sinks, clustered by eight within 200 um so that their leaf buffers stand beside them. The builder does not balance latencies itself. Instead, every register hangs under one unit (its clock gate, or for an ungated register the leaf buffer that drives it), and each unit is delayed by clkbuf_2 cells at its input until its registers' mean arrival is within half a buffer delay of the latest unit's mean. The SRAMs' clock pins are then brought to the mean arrival at the input and read registers of their wrappers in the same way.
+
+Budget. A clock stage (clkbuf_16 with its wire) costs 0.38 to 0.55 ns at ss, with or without a long wire, so the insertion delay is set by the number of stages on the longest branch, and the 5% derates on each side of a path cost about a tenth of it in setup slack. The longest branches are the gated ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of a gated branch
+     - stages
+     - delay at tt (ns), run F2
+   * - pin buffer and trunk to the root near the channel's centre, about 2 mm
+     - 4
+     - 1.33
+   * - distribution to the gate's leaf buffer
+     - 2
+     - 0.87
+   * - clock gate and its local tree
+     - 3
+     - 0.59
+   * - branch delay buffers and the register buffer
+     - 0 to 8
+     - 0 to 0.7
+
+The latest branch sets the target and every other branch is delayed to it, so the tree comes out at 6.07 ns (5th to 95th percentile 5.97 to 6.21 ns) at ss, 3.47 ns at tt and 2.38 ns at ff (run F2, placement parasitics). A tree of about 3 ns at ss would need the clock to enter near the channel's centre (the gap between R1 and R2 on the south edge, for example) and to be balanced at the gates rather than at every leaf. The port registers must lie within 0.5 ns of their mean arrival in mode ``func`` at every corner (the specification's limit for the port budgets), and every register clock pin must see at most 150 ps of slew at tt.
+
+After the tree the constraints are read again, so that the port budgets count from the mean arrival at the port registers. Setup is repaired at ss and hold at ss, tt and ff with plain buffers only.
 
 Power grid
 ----------

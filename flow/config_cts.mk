@@ -1,15 +1,19 @@
 # CLOCK TREE
 # The tree step only builds the tree. The hook reads the constraints again for the port budgets, brings the
 # SRAM clock pins to their port registers and repairs setup at ss and hold at ff.
-export PRE_CTS_TCL = $(HSC_ROOT)/flow/conb_padding.tcl
-export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-# The trunks get a repeater every 600 um. With one every 100 um the median insertion delay at ss was
-# 10.6 ns, at 300 um 8.0 ns and at 600 um 7.4 ns, and every ns of it costs 0.1 ns to the 5% derates.
-export CTS_BUF_DISTANCE = 600
-# Leaf clusters of up to 30 sinks within 100 um brought the 95th percentile of the flops' arrival from 8.3
-# to 8.0 ns at ss, for the same median.
-export CTS_CLUSTER_SIZE = 30
-export CTS_CLUSTER_DIAMETER = 100
+export PRE_CTS_TCL = $(HSC_ROOT)/flow/cts_pre.tcl
+# The tree builder's arguments are given whole, since CTS_ARGS replaces the flow's own.
+# - Repeaters every 1,000 um: a stage costs about 0.45 ns at ss, wire or not, so fewer and longer stages
+#   give the shorter tree (median insertion 5.4 ns against 5.8 ns at 600 um, same leaves).
+# - Leaf clusters of up to 30 sinks within 100 um.
+# - Clock gates and SRAM pins are the builder's macro sinks. Clustered by eight within 200 um, their leaf
+#   buffers stand beside them; by default four gates shared a leaf up to 1.4 mm away.
+# - No latency balancing by the builder: its delay buffers lengthened the gated branches and left them
+#   1.5 ns apart. The hook balances each branch at its gate or leaf instead.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 1000 \
+	-sink_clustering_size 30 -sink_clustering_max_diameter 100 \
+	-macro_clustering_size 8 -macro_clustering_max_diameter 200 -no_insertion_delay \
+	-buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HSC_ROOT)/flow/cts_post.tcl
 export SETUP_SLACK_MARGIN = 0.1

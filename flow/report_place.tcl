@@ -1,21 +1,6 @@
-# INPUTS
-set root [expr {[info exists ::env(HSC_ROOT)] ? $::env(HSC_ROOT) : [pwd]}]
-set results $root/build/flow/orfs/results/sky130hd/hsc/base
-set odb [expr {[info exists ::env(HSC_ODB)] ? $::env(HSC_ODB) : "$results/3_3_place_gp.odb"}]
-set views [expr {[info exists ::env(HSC_VIEWS)] ? $::env(HSC_VIEWS) : "$root/build/flow/views"}]
-set reports [expr {[info exists ::env(HSC_REPORTS)] ? $::env(HSC_REPORTS) : "$root/build/flow/reports"}]
-set kit $::env(PDK_ROOT)/sky130A/libs.ref
-file mkdir $reports
-
-# One corner and the sign-off mode's SDC, as signoff times each mode and corner alone.
-read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-foreach lib [glob $views/*_slow.lib] {
-  read_liberty $lib
-}
-read_db $odb
-read_sdc $root/constraints/func.sdc
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-estimate_parasitics -placement
+set default_odb 3_3_place_gp.odb
+set tree_built 0
+source [file join [file dirname [info script]] report_load.tcl]
 
 # TIMING
 set handle [open $reports/place_timing.txt w]
