@@ -79,7 +79,6 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # RESETS
-# The raw resets are asynchronous pins, here reaching every flop through the bypass, bounded by one core period.
-set_max_delay 12.5 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-# The synchronizers release on their own clock, so hold from the asynchronous pins is not defined.
-set_false_path -hold -from [get_ports {rst_n presetn}]
+# The tester holds both resets released while it shifts, so neither pin has a timed path in this mode. Through
+# the synchronizer bypass they would otherwise reach every flop's reset pin with no hold check that holds.
+set_case_analysis 1 [get_ports {rst_n presetn}]

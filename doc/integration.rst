@@ -38,6 +38,8 @@ Test
      - 76
      - ``pclk``
 
+The tester must hold ``rst_n`` and ``presetn`` high while the chains shift, and must reset the block only with ``test_mode`` low. Mode ``shift`` sets both resets by case analysis, and no mode times the bypass path from the reset pins to the flops with ``test_mode`` high.
+
 No chain crosses between the clocks, so the chip's skew between ``clk`` and ``pclk`` does not matter for shifting. Chain lengths follow the last layout and are written in its run record.
 
 Power
@@ -46,3 +48,97 @@ Power
 The block's supplies are ``VDD`` and ``VSS`` on the met5 horizontal straps (1.6 um wide, 27.2 um pitch), which carry no signal. The chip's grid must join every strap at both of its ends, on the block's west edge and on its east edge or the notch's west-facing edge. These are the only feed points used in the IR analysis. They are listed under ``[power]`` in the sign-off configuration, which ``flow/power_sources.py`` writes from the power grid.
 
 The requirements allow 3% static IR drop per rail, and the drops of the chip's grid and the block's grid add. Sign-off measures the block's part, from those feed points to its cells, against the full 3%. The chip's grid may take what the block leaves, which is 3% less the block's measured drop in the README. The SRAMs are taken at 3 mW each for the IR analysis.
+
+Views
+=====
+
+``make handoff`` builds the views into ``build/handoff/`` from one routed database, ``HANDOFF_ODB``, which is the flow's ``6_final.odb`` unless an ECO result is named instead. The GDS is taken from beside the database. Every view is rebuilt when the content or the path of the database or its GDS changes. ``make check-handoff`` compares the views with that database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - made by
+   * - layout
+     - ``gds/hsc.gds``
+     - the flow's GDS, which already holds the SRAM layouts, copied unchanged. An SRAM cell without layout is filled from the PDK's GDS.
+   * - abstract
+     - ``lef/hsc.lef``
+     - OpenROAD's ``write_abstract_lef``, then cut to the L (see below)
+   * - timing models
+     - ``lib/hsc_ss_100C_1v60.lib``, ``hsc_tt_025C_1v80.lib``, ``hsc_ff_n40C_1v95.lib``
+     - ``write_timing_model`` in mode ``func``, one OpenROAD session for each corner with only that corner's Liberty and SPEF loaded
+   * - netlists
+     - ``netlist/hsc.v``, ``netlist/hsc_pg.v``
+     - ``write_verilog``. ``hsc.v`` leaves out the cells without a signal pin (taps, decap, fill) and is for timing. ``hsc_pg.v`` has the supply pins and every instance, for LVS and power analysis.
+   * - parasitics
+     - ``spef/hsc_<corner>.spef``
+     - OpenRCX, with the rules below
+   * - constraints
+     - ``sdc/hsc_func.sdc``, ``sdc/hsc_shift.sdc``
+     - ``constraints/<mode>.sdc`` read on the routed design with all three corners and their SPEF loaded, then written by OpenSTA's ``write_sdc``
+
+Abstract
+--------
+
+The abstract gives the block as an L. The outline is an ``OVERLAP`` polygon, and li1 to met4 are blocked over both arms and nowhere over the notch, which is left to the frame-buffer controller. The notch is read from the routing obstructions in the database. Signal pins keep their placed shapes (met2 and met3 on the edges listed under Ports, ``clk`` and ``pclk`` with ``USE CLOCK``). The met5 straps are the shapes of the ``VDD`` and ``VSS`` pins, and met5 is otherwise free.
+
+The reader's technology LEF must define an ``OVERLAP`` layer. The sky130hd technology LEF of OpenROAD-flow-scripts has none, so OpenROAD drops the polygon with warning ODB-0176 and sees the die rectangle with the arms' obstructions, which still leave the notch free.
+
+Parasitics
+----------
+
+The PDK holds OpenRCX rules for three RC corners, each derived from three extractors (``calibre``, ``magic``, ``spef_extractor``). The flow's platform has one set of its own (``rcx_patterns.rules``), which the flow uses for the ``6_final.spef`` of its final report. We take the ``calibre`` rules at each corner, as the sign-off does, with the slow corner on maximum RC and the fast corner on minimum RC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - library corner
+     - RC corner
+     - rules
+   * - ss_100C_1v60
+     - max
+     - ``$PDK_ROOT/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre``
+   * - tt_025C_1v80
+     - nom
+     - ``$PDK_ROOT/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre``
+   * - ff_n40C_1v95
+     - min
+     - ``$PDK_ROOT/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre``
+
+Constraints
+-----------
+
+Each mode's SDC stands alone: every value is written out and nothing is sourced. The port budgets count from the mean clock arrival at the port registers, so each input and output delay is given against the clock pin of the register nearest that mean at all three corners (``-reference_pin``), and both clocks are propagated. These pins exist in the netlist only, so the SDCs serve timing of the block from its netlist and SPEF. The SRAM derates name the macros in any library (``*/sky130_sram_...``), because the flow's copies of the SRAM Liberty exist only in its build.
+
+Timing models
+-------------
+
+The models describe the block from its pins in mode ``func``: setup and hold of each input against ``clk`` or ``pclk``, clock-to-output arcs as tables over the load, and the clock latency inside the block as ``min_clock_tree_path`` and ``max_clock_tree_path`` on the clock pins. They are written from the hand-off SDC with two changes. The clock ports have no driving cell, because its delay would enter every arc. The data ports have the slew of the budgets' sky130_fd_sc_hd__buf_4 at the pin (the largest of the three corners) in place of the driver, because the chip times its own driver into the pin. ``VDD`` and ``VSS`` are ``pg_pin`` entries on a voltage map at the corner's voltage.
+
+The models have these limits:
+
+* Every arc through an SRAM rests on the typical-only view of the macro at all three corners, so the models are estimates wherever a port path crosses an SRAM.
+* ``write_timing_model`` sets the derates aside, so the models carry neither the 5% on-chip variation nor the 10% on the SRAMs. The chip must apply its own.
+* Setup and hold values are scalars, so they do not follow the input slew or the clock slew at the pin.
+* Paths inside the block are not in the models. The block's own setup and hold misses stand in the README, and a model from a database that is not signed off inherits them unseen.
+* Ports with no arc are the constant and unread ports of the sign-off configuration and ``scan_en`` and ``test_mode``, which mode ``func`` holds at 0. There is no model of mode ``shift``, which the chip times on the netlist.
+* The models have no power data.
+
+Check
+-----
+
+``make check-handoff`` passes when every view is present and agrees with the database:
+
+* GDS: ``hsc`` is the only top cell, both SRAM cells have layout, as many of each are placed as in the database, and nothing lies outside the die.
+* Abstract: size, class and origin as the die, the ``OVERLAP`` polygon on the L, li1 to met4 obstructions covering exactly the L, every port with the database's direction, layer and shapes and on an edge of the L, and the supply pins on met5 only.
+* Timing models: exactly the database's ports with their directions, the two ``pg_pin`` entries, and an arc or constraint on every port except those listed above.
+* OpenROAD reads the abstract and the three models together without a warning other than ODB-0176. It links both netlists against the platform's cell LEF and the PDK's cell Liberty and SRAM views, with as many instances and ports as the database.
+* Every cell of both netlists is on the approved list or is an SRAM.
+* Each SPEF names ``hsc`` and every signal port.
+* Each SDC uses SDC commands and queries only, without a variable or a sourced file, and OpenROAD reads it on the netlist without a warning.
+
+``make test-handoff`` runs the check on ``build/handoff`` and then on six broken copies, each of which must fail on its own item. A case copies the good views and changes one with a sed script from ``tests/cases/handoff/`` (a pin moved to met4, the outline polygon removed, the arcs of ``dl_valid`` removed from the slow model, a buffer turned into a delay cell, a sourced file in the ``func`` SDC) or removes one (the typical SPEF). The slow model without arcs also fails the joint read of the three models, because their arcs no longer agree.
+
+So far the views and both targets have been run on a placed database only, with parasitics estimated from placement in place of the SPEF. The extraction and the routed views have not been run.
