@@ -2,12 +2,14 @@ source $::env(HSC_ROOT)/flow/conb_padding.tcl
 
 # LAYERS
 # Signals stay on met1 to met4. met1 carries the rails, so it gets the largest reduction, and the reductions
-# leave the detailed router room on the lower layers.
-set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.3
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+# leave the detailed router room on the lower layers. The balanced tree has about 1,600 clock nets, most of
+# them short chains at the gates and leaves. Kept to met3 and met4 they overflowed the strip above the top
+# bank row by 90, so clock nets may use met2 as well.
+set_routing_layers -signal met1-met4 -clock met2-met4
+set_global_routing_layer_adjustment met1 0.4
+set_global_routing_layer_adjustment met2 0.2
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05
 
 # CLOCK NETS
 # The tree builder gives its nets double spacing. Around the R4 to R5 gap, which carries all the traffic
