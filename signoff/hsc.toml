@@ -4,12 +4,13 @@ patience = 4
 
 [vars]
 results = "build/flow/orfs/results/sky130hd/hsc/base"
+final = "build/flow/orfs/results/sky130hd/hsc/eco"
 layout = "6_final"
 
 [files]
 synth = "$results/1_2_yosys.v"
-odb = "$results/$layout.odb"
-gds = "$results/$layout.gds"
+odb = "$final/$layout.odb"
+gds = "$final/$layout.gds"
 
 [[mode]]
 name = "func"
@@ -18,6 +19,9 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+[power]
+workload = "test=line"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
