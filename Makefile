@@ -3,6 +3,7 @@ SIGNOFF_CORES ?= 8
 
 include flow/flow.mk
 include flow/own_checks.mk
+include flow/handoff.mk
 
 .PHONY: all vectors model-test bench function early ci signoff signoff-checks clean
 
