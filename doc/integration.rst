@@ -52,7 +52,7 @@ The requirements allow 3% static IR drop per rail, and the drops of the chip's g
 Views
 =====
 
-``make handoff`` builds the views into ``build/handoff/`` from one routed database, ``HANDOFF_ODB``, which is the flow's ``6_final.odb`` unless an ECO result is named instead. The GDS is taken from beside the database. Every view is rebuilt when the content or the path of the database or its GDS changes. ``make check-handoff`` compares the views with that database.
+``make handoff`` builds the views into ``build/handoff/`` from one routed database, ``HANDOFF_ODB``, which is the flow's ``6_final.odb`` unless another database is named. The GDS is taken from beside the database. Every view is rebuilt when the content or the path of the database or its GDS changes. ``make check-handoff`` compares the views with that database.
 
 .. list-table::
    :header-rows: 1

@@ -6,3 +6,5 @@ export SKIP_ANTENNA_REPAIR = 1
 # row's write pins, where the macro covers the gcell's lower 0.8 um (56 such gcells on the frozen outline). The
 # detailed router's pin access serves those pins.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The timing and slew repair after detailed routing runs in the router's own session (see the hook).
+export POST_DETAIL_ROUTE_TCL = $(HSC_ROOT)/flow/route_repair.tcl

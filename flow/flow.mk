@@ -4,7 +4,6 @@ FLOW_BUILD ?= build/flow
 FLOW_STAMPS = $(FLOW_BUILD)/stamps
 FLOW_WORK = $(FLOW_BUILD)/orfs
 FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/hsc/base
-ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/hsc/eco
 FLOW_DESIGN_JSON ?= design.json
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(abspath $(FLOW_WORK)) HSC_DESIGN_JSON=$(abspath $(FLOW_DESIGN_JSON)) NUM_CORES=$(FLOW_CORES)
@@ -19,11 +18,10 @@ PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/scan_stitch.tcl flow/pins.tcl
 LEGAL_INPUTS = $(FLOW_STAMPS)/place flow/conb_padding.tcl
 CTS_INPUTS = $(FLOW_STAMPS)/legal flow/config_cts.mk flow/cts_pre.tcl flow/cts_post.tcl
 GRT_INPUTS = $(FLOW_STAMPS)/cts flow/config_route.mk flow/route_pre.tcl flow/route_post.tcl
-ROUTE_INPUTS = $(FLOW_STAMPS)/grt
-ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.tcl
-FINISH_INPUTS = $(FLOW_STAMPS)/eco
+ROUTE_INPUTS = $(FLOW_STAMPS)/grt flow/route_repair.tcl
+FINISH_INPUTS = $(FLOW_STAMPS)/route
 PLACED_ODB = $(FLOW_RESULTS)/3_5_place_dp.odb
-ROUTED_ODB = $(ECO_RESULTS)/6_final.odb
+ROUTED_ODB = $(FLOW_RESULTS)/6_final.odb
 
 # Run a stage's recipe ($2) unless the content stamp $1 matches the inputs $3, then write the stamp. The
 # checks below read what the last run left and start no run themselves.
@@ -35,7 +33,7 @@ define staged
 	fi
 endef
 
-.PHONY: cells views synth floorplan place legal cts grt route eco finish congestion check-cells check-floorplan \
+.PHONY: cells views synth floorplan place legal cts grt route finish congestion check-cells check-floorplan \
 	check-cells-routed check-floorplan-routed test-cells test-floorplan flow-report clock-report distance-report
 
 cells:
@@ -66,18 +64,8 @@ grt: cts
 route: grt
 	$(call staged,route,$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(ROUTE_INPUTS))
 
-# TIMING REPAIR ON THE ROUTED DATABASE
-# The repair runs on extracted parasitics in a flow variant of its own, whose 5_route.odb the finishing
-# steps then take. The recipe fails unless the script wrote that database.
-eco: route
-	$(call staged,eco,rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) \
-		&& cp $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/5_0_routed.odb \
-		&& cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_0_routed.sdc \
-		&& $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco run \
-		&& test -f $(ECO_RESULTS)/5_route.odb,$(ECO_INPUTS))
-
-finish: eco
-	$(call staged,finish,$(ORFS) FLOW_VARIANT=eco do-finish do-gds,$(FINISH_INPUTS))
+finish: route
+	$(call staged,finish,$(ORFS) do-finish do-gds,$(FINISH_INPUTS))
 
 check-cells: legal
 	$(PYTHON) flow/check_cells.py --approved $(FLOW_BUILD)/cells/approved_cells.txt \
@@ -90,7 +78,7 @@ check-floorplan: legal
 # The routed checks read what the full flow left and start no run, so a missing database fails.
 check-cells-routed:
 	$(PYTHON) flow/check_cells.py --approved $(FLOW_BUILD)/cells/approved_cells.txt \
-		--removed $(FLOW_BUILD)/cells/removed_cells.txt $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/6_final.v $(ROUTED_ODB)
+		--removed $(FLOW_BUILD)/cells/removed_cells.txt $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/6_final.v $(ROUTED_ODB)
 
 check-floorplan-routed:
 	openroad -python -no_splash -exit flow/check_floorplan.py --odb $(ROUTED_ODB) \

@@ -76,7 +76,7 @@ Tree of run F2
      - +0.092 setup, +0.020 hold
      - +0.440 setup, +0.107 hold (tt +0.045, ff -0.009)
 
-The hook added 474 register buffers and 3,247 clkbuf_2 delay buffers (about 12,000 um2), and the 108 synthesized gates became 157 after copies (three gates had no sinks left). Units ended -0.33 to +0.34 ns from their target. Balancing at every leaf costs buffers: balancing at the gates and the trunk would need fewer, and a clock entering near the channel's centre would save about 1.5 ns of insertion. The register buffers' slew is left to the timing-repair stage on the routed database, which makes them clkbuf_16.
+The hook added 474 register buffers and 3,247 clkbuf_2 delay buffers (about 12,000 um2), and the 108 synthesized gates became 157 after copies (three gates had no sinks left). Units ended -0.33 to +0.34 ns from their target. Balancing at every leaf costs buffers: balancing at the gates and the trunk would need fewer, and a clock entering near the channel's centre would save about 1.5 ns of insertion. The register buffers' slew is left to the repair after detailed routing, which makes them clkbuf_16.
 
 ``signoff run --only equiv`` on the tree's database passed: the gate copies keep every register's clock function.
 

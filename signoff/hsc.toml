@@ -4,13 +4,12 @@ patience = 4
 
 [vars]
 results = "build/flow/orfs/results/sky130hd/hsc/base"
-final = "build/flow/orfs/results/sky130hd/hsc/eco"
 layout = "6_final"
 
 [files]
 synth = "$results/1_2_yosys.v"
-odb = "$final/$layout.odb"
-gds = "$final/$layout.gds"
+odb = "$results/$layout.odb"
+gds = "$results/$layout.gds"
 
 [[mode]]
 name = "func"

@@ -1,26 +1,31 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_0_routed.odb 5_0_routed.sdc
-set_dont_use $::env(DONT_USE_CELLS)
-source $::env(HSC_ROOT)/flow/route_pre.tcl
-
+# REPAIR AFTER DETAILED ROUTING
+# This runs in the detailed route's own session, where the global routes and guides of every net are at
+# hand; a routed database read afresh has no guides and its reloaded wires stopped the router (DRT-1010).
+# Each round extracts at the three corners, upsizes drivers of slow nets (and the register clock buffers
+# once), routes again what changed and repairs antennas, while it gains.
 set ::clock_tree_built 1
 source $::env(HSC_ROOT)/flow/flow.sdc
 set_propagated_clock [all_clocks]
-
 set block [ord::get_db_block]
-set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1 -drc_report_iter_step 5]
+set rounds [expr {[info exists ::env(ROUTE_REPAIR_ROUNDS)] ? $::env(ROUTE_REPAIR_ROUNDS) : 2}]
 
 # EXTRACTION
 # OpenRCX with the kit's rules for each corner: maximum at ss, nominal at tt, minimum at ff.
 proc extract_all {tag} {
   set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+  set spefs {}
   foreach corner $::env(CORNERS) {
     set level [dict get {slow max typ nom fast min} $corner]
-    set spef $::env(RESULTS_DIR)/eco_${tag}_$corner.spef
+    set spef $::env(RESULTS_DIR)/route_repair_${tag}_$corner.spef
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$level.calibre
     write_spef $spef
+    lappend spefs $corner $spef
+  }
+  # Placement estimates first, so that the repairs estimate the nets they change from placement (the
+  # routed database's guides give incomplete trees, RSZ-0074), then the extracted values over them.
+  estimate_parasitics -placement
+  foreach {corner spef} $spefs {
     read_spef -corner $corner $spef
   }
 }
@@ -67,7 +72,8 @@ proc cell_masters {block} {
 }
 
 # Cells that kept their master are locked while the new and resized ones are legalized, so that only
-# those move.
+# those move. Where that finds no room, every cell may move, and the nets of those that moved are routed
+# again too.
 proc legalize_changes {block before} {
   set locked {}
   foreach inst [$block getInsts] {
@@ -78,10 +84,27 @@ proc legalize_changes {block before} {
       lappend locked $inst
     }
   }
-  detailed_placement
+  set failed [catch {detailed_placement} message]
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  if {!$failed} {
+    return 1
+  }
+  utl::warn FLW 64 "Legalizing only the changed cells failed ($message); legalizing all cells."
+  if {![catch {detailed_placement}]} {
+    return 1
+  }
+  # No room: every cell of this round goes back to its master, and the round ends.
+  dict for {name master} $before {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
+  detailed_placement
+  utl::warn FLW 66 "Upsized cells found no room; this round's changes were undone."
+  return 0
 }
 
 proc reroute_changes {block signatures} {
@@ -117,55 +140,109 @@ proc upsize_register_buffers {block} {
   utl::info FLW 63 "$count register clock buffers upsized to clkbuf_16."
 }
 
+# DRIVERS
+# The resizer's repairs build their trees from the global routes and stopped on nets whose route misses a
+# pin with shapes on two layers in one gcell (RSZ-0074, a known fault of the global router). The repair
+# therefore makes its own edits: the driver of every net with a load over 95% of the slew limit takes the
+# next larger approved drive of the same cell.
+proc approved_masters {} {
+  set approved [dict create]
+  set handle [open $::env(HSC_BUILD)/cells/approved_cells.txt]
+  foreach name [split [read $handle] "\n"] {
+    if {$name ne ""} {
+      dict set approved [string trim $name] 1
+    }
+  }
+  close $handle
+  return $approved
+}
+
+proc stronger_master {name approved} {
+  if {![regexp {^(sky130_fd_sc_hd__\w+)_(\d+)$} $name -> base drive]} {
+    return ""
+  }
+  set best ""
+  foreach candidate [dict keys $approved] {
+    if {[regexp "^${base}_(\\d+)\$" $candidate -> other] && $other > $drive
+        && ($best eq "" || $other < $best_drive)} {
+      set best $candidate
+      set best_drive $other
+    }
+  }
+  return $best
+}
+
+proc upsize_weak_drivers {block approved} {
+  set limit 1.0
+  set drivers [dict create]
+  foreach net [get_nets -hierarchical *] {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set worst 0.0
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+    }
+    if {$worst > 0.95 * $limit} {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set resized 0
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst isFixed]} {
+      continue
+    }
+    set stronger [stronger_master [[$inst getMaster] getName] $approved]
+    if {$stronger ne ""} {
+      $inst swapMaster [[ord::get_db] findMaster $stronger]
+      incr resized
+    }
+  }
+  utl::info FLW 65 "[dict size $drivers] drivers with slow loads, $resized of them upsized."
+}
+
 # ROUNDS
-# Each round extracts, repairs slew and capacitance, then setup, then hold at every corner with plain
-# buffers, and routes what changed. It stops when nothing is left or a round gains nothing.
 extract_all 0
-set previous [summary "routed database"]
+set previous [summary "routed"]
+set approved [approved_masters]
 for {set round 1} {$round <= $rounds} {incr round} {
   lassign $previous setup hold slews caps
-  if {$setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0} {
+  if {$slews == 0 && $caps == 0 && $round > 1} {
     break
   }
 
-  remove_fillers
   set signatures [net_signatures $block]
   set masters [cell_masters $block]
   global_route -start_incremental
   if {$round == 1} {
     upsize_register_buffers $block
   }
-  repair_design -verbose
-  repair_timing -setup -setup_margin 0.05 -verbose
-  repair_timing -hold -hold_margin 0.03 -verbose
-  legalize_changes $block $masters
+  upsize_weak_drivers $block $approved
+  set placed [legalize_changes $block $masters]
   set destroyed [reroute_changes $block $signatures]
   utl::info FLW 61 "Round $round: $destroyed nets to route again."
   global_route -end_incremental
-  detailed_route {*}$route_args
+  detailed_route {*}$::all_args
 
   # Diodes for what the route leaves, then the wires they change.
   for {set antenna_round 0} {$antenna_round < 3 && [check_antennas]} {incr antenna_round} {
     repair_antennas
-    detailed_route {*}$route_args
+    detailed_route {*}$::all_args
   }
-  filler_placement $::env(FILL_CELLS)
-  global_connect
 
   extract_all $round
   set current [summary "round $round"]
+  if {!$placed} {
+    break
+  }
   lassign $current new_setup new_hold new_slews new_caps
-  if {$new_setup <= $setup && $new_hold <= $hold && $new_slews >= $slews && $new_caps >= $caps} {
+  if {$new_slews >= $slews && $new_caps >= $caps} {
     utl::warn FLW 62 "Round $round gained nothing; stopping."
-    set previous $current
     break
   }
   set previous $current
 }
-
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/eco_timing.txt
-report_checks -path_delay min -group_path_count 5 -format end >> $::env(REPORTS_DIR)/eco_timing.txt
-report_check_types -max_slew -max_capacitance -violators >> $::env(REPORTS_DIR)/eco_timing.txt
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/route_repair_timing.txt
+report_checks -path_delay min -group_path_count 5 -format end >> $::env(REPORTS_DIR)/route_repair_timing.txt
