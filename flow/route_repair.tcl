@@ -2,12 +2,12 @@
 # This runs in the detailed route's own session, where the global routes and guides of every net are at
 # hand; a routed database read afresh has no guides and its reloaded wires stopped the router (DRT-1010).
 # Each round extracts at the three corners, upsizes drivers of slow nets (and the register clock buffers
-# once), routes again what changed and repairs antennas, while it gains.
+# once), repairs hold, routes again what changed and repairs antennas, while it gains.
 set ::clock_tree_built 1
 source $::env(HSC_ROOT)/flow/flow.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-set rounds [expr {[info exists ::env(ROUTE_REPAIR_ROUNDS)] ? $::env(ROUTE_REPAIR_ROUNDS) : 2}]
+set rounds [expr {[info exists ::env(ROUTE_REPAIR_ROUNDS)] ? $::env(ROUTE_REPAIR_ROUNDS) : 1}]
 
 # EXTRACTION
 # OpenRCX with the kit's rules for each corner: maximum at ss, nominal at tt, minimum at ff.
@@ -220,6 +220,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
     upsize_register_buffers $block
   }
   upsize_weak_drivers $block $approved
+  # Hold with plain buffers on the extracted parasitics. Where the resizer stops on an incomplete route
+  # (RSZ-0074) the round goes on with what it changed.
+  if {[catch {repair_timing -hold -hold_margin 0.02 -verbose} message]} {
+    utl::warn FLW 67 "Hold repair stopped: $message"
+  }
   set placed [legalize_changes $block $masters]
   set destroyed [reroute_changes $block $signatures]
   utl::info FLW 61 "Round $round: $destroyed nets to route again."
