@@ -8,3 +8,5 @@ export SKIP_ANTENNA_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # The timing and slew repair after detailed routing runs in the router's own session (see the hook).
 export POST_DETAIL_ROUTE_TCL = $(HSC_ROOT)/flow/route_repair.tcl
+# The global route's incremental repairs stop on the overflow that it keeps; the hook before it repairs.
+export SKIP_INCREMENTAL_REPAIR = 1

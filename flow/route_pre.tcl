@@ -20,3 +20,14 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
+
+# REPAIR
+# The global route's own repair reroutes incrementally, and with the single-track overflows at the write
+# pins that stopped (GRT-0232). Slew and capacitance are therefore repaired here, on placement parasitics
+# with a fifth of margin, and timing again after them, before the one global route.
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -3,6 +3,7 @@
 # hand; a routed database read afresh has no guides and its reloaded wires stopped the router (DRT-1010).
 # Each round extracts at the three corners, upsizes drivers of slow nets (and the register clock buffers
 # once), repairs hold, routes again what changed and repairs antennas, while it gains.
+set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 source $::env(HSC_ROOT)/flow/flow.sdc
 set_propagated_clock [all_clocks]
