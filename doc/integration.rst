@@ -32,11 +32,14 @@ Test
      - flops
      - clock
    * - ``scan_in[6:0]`` to ``scan_out[6:0]``
-     - 779 or 780 each
+     - 791 or 792 each
      - ``clk``
    * - ``scan_in[7]`` to ``scan_out[7]``
      - 76
      - ``pclk``
+   * - all eight
+     - 5,618
+     -
 
 The tester must hold ``rst_n`` and ``presetn`` high while the chains shift, and must reset the block only with ``test_mode`` low. Mode ``shift`` sets both resets by case analysis, and no mode times the bypass path from the reset pins to the flops with ``test_mode`` high.
 
@@ -48,6 +51,70 @@ Power
 The block's supplies are ``VDD`` and ``VSS`` on the met5 horizontal straps (1.6 um wide, 27.2 um pitch), which carry no signal. The chip's grid must join every strap at both of its ends, on the block's west edge and on its east edge or the notch's west-facing edge. These are the only feed points used in the IR analysis. They are listed under ``[power]`` in the sign-off configuration, which ``flow/power_sources.py`` writes from the power grid.
 
 The requirements allow 3% static IR drop per rail, and the drops of the chip's grid and the block's grid add. Sign-off measures the block's part, from those feed points to its cells, against the full 3%. The chip's grid may take what the block leaves, which is 3% less the block's measured drop in the README. The SRAMs are taken at 3 mW each for the IR analysis.
+
+Pins
+====
+
+The block has 225 signal pins: 99 on the west edge, 35 on the south edge, 66 on the south-facing edge of the notch and 25 on its west-facing edge. Pins on the south-facing edges are on met2 and pins on the west-facing edges on met3.
+
+The table gives each pin's position as the centre of its shape in um from the south-west corner of the die, as x along the south-facing edges and as y along the west-facing edges. The notch's south-facing edge lies at y = 1,343.65 um and its west-facing edge at x = 2,199 um. A bus row covers bits with consecutive indices that stand side by side on one edge and layer. It gives the position of the first-named bit and then of the last-named bit, so ``fetch_rdata[63:0]`` runs from bit 63 at x = 2,331.05 um to bit 0 at x = 2,215.13 um.
+
+The fetch pins are placed at fixed locations in index order, four tracks apart. The pin placer orders the pins on the outer edges, so the APB and scan buses on the west edge fall into single bits and short runs. On the south edge the downlink data bits stand in the order of their names, not their indices (``dl_data[0]``, the three control pins, then ``dl_data[9:3]``, ``dl_data[31:30]``, ``dl_data[2]`` and so on). The chip's routes must follow the table.
+
+``make pin-table`` writes the table with ``flow/pin_table.py`` from the routed database when one exists and from the placed database otherwise, because pins do not move after placement. The script stops with an error and writes nothing when the database is missing or a pin lies on no edge of the L. The table below was written from the placed database of run F2.
+
+.. include:: pins.rst
+
+Cell list
+=========
+
+The block uses only the parts board's approved cell list, which was drawn up after flight-lot yield screening. The list is not committed. It is built from the installed sky130_fd_sc_hd library by ``flow/approved_cells.py``, and an integrator who adds or repairs cells next to the block builds it from the chip's own PDK installation:
+
+.. code-block:: sh
+
+   python3 flow/approved_cells.py --pdk-root $PDK_ROOT --pdk sky130A --out build/cells
+
+The script reads the Liberty files of the three corners (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95) and the library's SPICE netlists. It stops with an error when the corners name different cells or a cell has no netlist, because the series stacks are read from the transistors and not from the cell names. ``make cells`` runs the same script into ``build/flow/cells/``, where the flow reads it. Its stamp covers only the script, so after a library update we delete ``build/flow/stamps/cells`` before running it.
+
+A cell is removed when it falls in one of the classes below. Each cell is counted under the first class that applies, and the counts are those of the PDK installation on which the block was built. The specification lists every removed name under Approved cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - rule
+     - removed
+   * - delay cells
+     - the dlygate, dlymetal and clkdlybuf4s families
+     - 14
+   * - latches
+     - every latch except the integrated clock gates
+     - 18
+   * - low-power cells
+     - the lpflow cells, and any cell that its Liberty marks as an isolation cell or level shifter
+     - 33
+   * - drives 12 and 16
+     - every cell of drive 12 or 16 except the clock buffers, so clkbuf_16 stays and clkinv_16 goes
+     - 7
+   * - four series devices
+     - a stage with four or more series devices of one type between a rail and its output (the nand4, nor4, and4 and or4 families, a41o, a41oi, o41a, o41ai, a2111o, a2111oi, o2111a, o2111ai)
+     - 61
+
+Because no delay cell is left, hold is repaired with plain buffers, and so must be any chip-level repair that uses the list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``approved_cells.txt``
+     - one cell a line, 300 in all, including five cells that the flow places without a Liberty view (tapvpwrvgnd_1, fill_1, fill_2, fill_4, fill_8), which hold no transistor
+   * - ``removed_cells.txt``
+     - each removed cell with its reasons, separated by a tab (133 of 428 Liberty cells)
+   * - ``dont_use.mk``
+     - the removed cells as the flow's ``DONT_USE_CELLS``
+
+``make check-handoff`` holds both hand-off netlists to the list. Another netlist or database is checked with ``python3 flow/check_cells.py --approved build/cells/approved_cells.txt <design>``, which allows the two SRAM macros besides the list.
 
 Views
 =====

@@ -26,7 +26,7 @@ HANDOFF_OPENROAD = HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) HANDOFF_OUT=$(abspath $
 HANDOFF_CHECK = openroad -python -no_splash -exit flow/check_handoff.py --odb $(HANDOFF_ODB) \
 	--approved $(FLOW_BUILD)/cells/approved_cells.txt
 
-.PHONY: handoff check-handoff test-handoff
+.PHONY: handoff check-handoff test-handoff pin-table
 
 handoff: $(HANDOFF_VIEWS)
 
@@ -85,3 +85,10 @@ test-handoff:
 	$(call handoff_fails_with,netlist_delay_cell,netlist/hsc.v,netlist_cells)
 	$(call handoff_fails_with,sdc_sourced,sdc/hsc_func.sdc,sdc_func)
 	$(call handoff_fails_with,spef_missing,spef/hsc_tt_025C_1v80.spef,spef_tt_025C_1v80)
+
+# PIN TABLE
+# Pins do not move after placement, so the placed database serves until a routed one exists.
+PIN_TABLE_ODB ?= $(if $(wildcard $(ROUTED_ODB)),$(ROUTED_ODB),$(PLACED_ODB))
+
+pin-table:
+	openroad -python -no_splash -exit flow/pin_table.py --odb $(PIN_TABLE_ODB) --out doc/pins.rst

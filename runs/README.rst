@@ -182,5 +182,49 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 in mode
      - 39,596 placed, 59,145 routed
      - 390,414 placed, 495,508 routed
      - full-pass-f1.rst
+   * - B3, M4, V2
+     - e62be57 with the line run
+     - bench, mutants, coverage
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench-and-mutants.rst
+   * - B4, M5, V3
+     - 25f3172
+     - bench (16 of 16, line 429,525 cycles), mutants (26 of 30, 16 of 20 in control), coverage (99.3% lines, 99.0% branches)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench-and-mutants.rst
+   * - T1 to T6
+     - 25f3172
+     - clock tree trials on one placement
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - tree-f2.rst
+   * - F2 (tree)
+     - 25f3172
+     - clock tree and its repair (placement parasitics, propagated clocks)
+     - +0.440 (ss)
+     -
+     - -0.009 (ff)
+     - 56 at global route
+     - not run
+     - 45,766 after the tree
+     -
+     - tree-f2.rst
 
 Synthesized counts include the ten macros. P2 was run with its own build folder on the recipe of S2 before the multiplier was rebalanced.

@@ -140,3 +140,20 @@ Both checks of the run were seen to fail in scratch copies under ``build/``, whi
      - lines 99.3% (1,350 of 1,360), branches 99.0% (496 of 501), as in V1
 
 The line run reaches no line or branch that the other runs miss, and the mutant counts equal those of M3. It was added for the throughput of a whole line and for the power activity, not for coverage. The power check now takes its activity from this run, which is about five times as long as the workload. Neither gate-level simulation of the line run nor the power check with it has been run yet.
+
+Per-bank write-address registers (B4, M5, V3)
+---------------------------------------------
+
+The residual store's write pixel and band registers became one copy for each bank (commit 25f3172, reason in the commit and in ``tree-f2.rst``). ``signoff run --only lock,design,bench`` and ``--only lock,design,mutants,coverage`` on that RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - figure
+   * - B4
+     - 16 of 16 items; block 26,836 cycles, line 429,525 cycles
+   * - M5
+     - 26 of 30 caught (3 proved equivalent), 16 of 20 in control
+   * - V3
+     - lines 99.3% (1,352 of 1,362), branches 99.0% (496 of 501)
