@@ -17,7 +17,7 @@ FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth flow/dont_use.tcl flow/floorplan.tcl flo
 PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/scan_stitch.tcl flow/pins.tcl
 LEGAL_INPUTS = $(FLOW_STAMPS)/place flow/conb_padding.tcl
 CTS_INPUTS = $(FLOW_STAMPS)/legal flow/config_cts.mk flow/cts_pre.tcl flow/cts_post.tcl
-GRT_INPUTS = $(FLOW_STAMPS)/cts flow/config_route.mk flow/route_pre.tcl flow/route_post.tcl
+GRT_INPUTS = $(FLOW_STAMPS)/cts flow/config_route.mk flow/global_route.tcl flow/route_pre.tcl flow/route_post.tcl
 ROUTE_INPUTS = $(FLOW_STAMPS)/grt flow/route_repair.tcl
 FINISH_INPUTS = $(FLOW_STAMPS)/route
 PLACED_ODB = $(FLOW_RESULTS)/3_5_place_dp.odb
@@ -59,7 +59,9 @@ cts: legal
 	$(call staged,cts,$(ORFS) do-3_place do-3_place.sdc do-cts,$(CTS_INPUTS))
 
 grt: cts
-	$(call staged,grt,$(ORFS) do-5_1_grt,$(GRT_INPUTS))
+	$(call staged,grt,rm -f $(FLOW_RESULTS)/5_1_grt.odb \
+		&& $(ORFS) RUN_SCRIPT=$(abspath flow/global_route.tcl) RUN_LOG_NAME_STEM=5_1_grt run \
+		&& test -f $(FLOW_RESULTS)/5_1_grt.odb,$(GRT_INPUTS))
 
 route: grt
 	$(call staged,route,$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(ROUTE_INPUTS))
