@@ -11,22 +11,17 @@ set block [ord::get_db_block]
 set rounds [expr {[info exists ::env(ROUTE_REPAIR_ROUNDS)] ? $::env(ROUTE_REPAIR_ROUNDS) : 1}]
 
 # EXTRACTION
-# OpenRCX with the kit's rules for each corner: maximum at ss, nominal at tt, minimum at ff.
+# One extraction with the kit's nominal OpenRCX rules serves all three corners here, as each extraction
+# takes minutes; sign-off extracts every corner with its own rules.
 proc extract_all {tag} {
-  set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-  set spefs {}
-  foreach corner $::env(CORNERS) {
-    set level [dict get {slow max typ nom fast min} $corner]
-    set spef $::env(RESULTS_DIR)/route_repair_${tag}_$corner.spef
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rules/rules.openrcx.sky130A.$level.calibre
-    write_spef $spef
-    lappend spefs $corner $spef
-  }
-  # Placement estimates first, so that the repairs estimate the nets they change from placement (the
-  # routed database's guides give incomplete trees, RSZ-0074), then the extracted values over them.
+  set spef $::env(RESULTS_DIR)/route_repair_$tag.spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+  write_spef $spef
+  # Placement estimates first, so that the nets that the repairs change are estimated from placement, and
+  # the extracted values over them.
   estimate_parasitics -placement
-  foreach {corner spef} $spefs {
+  foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
 }
@@ -221,8 +216,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     upsize_register_buffers $block
   }
   upsize_weak_drivers $block $approved
-  # Hold with plain buffers on the extracted parasitics. Where the resizer stops on an incomplete route
-  # (RSZ-0074) the round goes on with what it changed.
+  # Hold with plain buffers, on global-route parasitics: on the extracted ones the resizer stops
+  # (EST-0104). Where it stops on an incomplete route (RSZ-0074) the round goes on with what it changed.
+  estimate_parasitics -global_routing
   if {[catch {repair_timing -hold -hold_margin 0.02 -verbose} message]} {
     utl::warn FLW 67 "Hold repair stopped: $message"
   }
@@ -238,11 +234,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
     detailed_route {*}$::all_args
   }
 
-  extract_all $round
-  set current [summary "round $round"]
-  if {!$placed} {
+  # The last round's result is judged by sign-off, which extracts again.
+  if {!$placed || $round == $rounds} {
     break
   }
+  extract_all $round
+  set current [summary "round $round"]
   lassign $current new_setup new_hold new_slews new_caps
   if {$new_slews >= $slews && $new_caps >= $caps} {
     utl::warn FLW 62 "Round $round gained nothing; stopping."
