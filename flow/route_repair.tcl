@@ -8,7 +8,9 @@ set ::clock_tree_built 1
 source $::env(HSC_ROOT)/flow/flow.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-set rounds [expr {[info exists ::env(ROUTE_REPAIR_ROUNDS)] ? $::env(ROUTE_REPAIR_ROUNDS) : 1}]
+# Rounds are off unless ROUTE_REPAIR_ROUNDS asks for them: in run F2 each detailed route after a change
+# (the first antenna round, 878 nets) took half an hour, so the stage only extracts and reports.
+set rounds [expr {[info exists ::env(ROUTE_REPAIR_ROUNDS)] ? $::env(ROUTE_REPAIR_ROUNDS) : 0}]
 
 # EXTRACTION
 # One extraction with the kit's nominal OpenRCX rules serves all three corners here, as each extraction
