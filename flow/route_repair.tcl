@@ -12,20 +12,11 @@ set block [ord::get_db_block]
 # (the first antenna round, 878 nets) took half an hour, so the stage only extracts and reports.
 set rounds [expr {[info exists ::env(ROUTE_REPAIR_ROUNDS)] ? $::env(ROUTE_REPAIR_ROUNDS) : 0}]
 
-# EXTRACTION
-# One extraction with the kit's nominal OpenRCX rules serves all three corners here, as each extraction
-# takes minutes; sign-off extracts every corner with its own rules.
+# PARASITICS
+# Global-route estimates, not extraction: extract_parasitics drops the router's patches, and in run F2 that
+# left 600 Min_Area markers on met3 in the written database. Sign-off extracts each corner itself.
 proc extract_all {tag} {
-  set spef $::env(RESULTS_DIR)/route_repair_$tag.spef
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
-  write_spef $spef
-  # Placement estimates first, so that the nets that the repairs change are estimated from placement, and
-  # the extracted values over them.
-  estimate_parasitics -placement
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+  estimate_parasitics -global_routing
 }
 
 proc electrical_misses {} {

@@ -226,5 +226,16 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 in mode
      - 45,766 after the tree
      -
      - tree-f2.rst
+   * - F2
+     - 25f3172
+     - GDS and sign-off without DRC, mutants and coverage
+     - -0.134 (ss)
+     - -0.643
+     - -0.067 (tt)
+     - 152 at global route, kept
+     - 601 markers (patches dropped)
+     - 35,467 synthesized, 45,891 in the final netlist
+     - 461,795 routed
+     - full-pass-f2.rst
 
 Synthesized counts include the ten macros. P2 was run with its own build folder on the recipe of S2 before the multiplier was rebalanced.

@@ -2,47 +2,55 @@
 
 Burdock-HSC is the hyperspectral block compressor of a small-satellite pushbroom imager. It takes blocks of 64 pixels by 64 bands of 12-bit samples from the frame-buffer controller, extracts up to 16 pixels by an orthogonal-projection transform, and sends the centroid, the selected pixels' spectra and the projection coefficients as Golomb-Rice codes to the downlink packetizer. It is one flat block, `hsc`, on sky130hd at 80 MHz, with ten SRAM macros in an L-shaped outline and only the approved cell list.
 
-![Routed layout of run F1: macros grey, cells blue, met1 to met4 in light colours, the notch hatched](runs/route.png)
+![Routed layout of run F2: macros grey, cells blue, met1 to met4 in light colours, the notch hatched](runs/route.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, the plan review is `doc/design_review.rst` and the integration notes are `doc/integration.rst`.
 
 ## Status
 
-RTL is frozen at commit 020a22d. After freeze, an RTL change needs a reason from a report, a review or a failing test, and CI runs coverage with the bench.
+RTL was frozen at commit 020a22d. One change followed, with its reason from run F1 (commit 25f3172): the residual store's write-address registers became one copy for each bank, since one register drove the crossbars of all eight banks and held F1's worst setup path. The bench (16 of 16), mutants (26 of 30, 16 of 20 in control) and coverage (99.3% of lines, 99.0% of branches) pass on it.
 
-The figures below come from run F1: that RTL through the flow of commit 16c93c8 to GDS, then `signoff run signoff/hsc.toml` in full (both modes, three corners) and the project's own checks on the routed database. The bench, mutant and coverage figures come from the same sign-off run. The design is **not signed off**. The full run ended SIGNOFF FAIL on four checks (slack, electrical, clocks, antenna), because their rows were written into `signoff/pending` after it started. Rerun with those rows and the shift constraints of this commit (F1b), each of the four shows OPEN, and the other 25 checks of F1 passed, DRC and LVS among them. The SRAMs have a typical-only Liberty, so every timing figure that crosses a macro is an estimate.
+The block is **not signed off**. Two full passes stand:
 
-| target | specification | measured (F1) |
-|---|---|---|
-| throughput, 12-pixel block | at most 31,250 cycles | 26,836 cycles |
-| pass turnaround | at most 100 cycles | 74 cycles, asserted in every pass |
-| core clock, setup | 12.5 ns at ss_100C_1v60, 0.4 ns uncertainty | -2.129 ns at ss (207 endpoints), +2.769 ns at tt, +3.843 ns at ff |
-| hold, func | 50 ps uncertainty, every corner | -0.090 ns at ss, -0.122 ns at tt, -0.083 ns at ff (3 to 75 endpoints) |
-| APB clock | 20 ns, 0.6 ns uncertainty | met in both modes at every corner |
-| scan shift | 20 MHz, eight chains | seven chains of 779 to 780 clk flops and one of 76 pclk flops, all shift in gate-level simulation; setup +4.616 ns at ss, hold as in func |
-| size | about 38,000 placed cells | 39,596 cells after placement; 59,145 after the tree, repair and 10,050 antenna diodes |
-| utilization over the L | 46% | 47.2% on the 3,620 x 2,410 um outline; the frozen outline for 46% is 3,665 x 2,443 um (8.954 mm2) |
-| routing | met1 to met4, no violation | no overflow, no router marker, no open or short |
-| antennas | no violation | one net over the side-area ratio |
-| slew, capacitance | Liberty and 1 ns | 2,389 pins over 1 ns at ss, 30 over their capacitance limit |
-| clock slew and port skew | 150 ps at tt, port registers within 500 ps of the mean | 1,131 ps on 146 pins, port registers up to 1.552 ns from the mean at ss |
-| approved cells only | no other cell | synthesized netlist, final netlist and routed database pass |
-| hold buffers | under 8% of cell area | 7.13% (6,995 buffers) |
-| static IR drop | within 3% per rail | 0.46% on VDD, 0.47% on VSS, from the strap ends |
-| DRC and LVS | clean | DRC clean (3 of 3), LVS clean (11 of 11) |
-| bench mutants | 85% overall, control bar | 26 of 30, 16 of 20 in control |
-| coverage | 90% of lines and branches | 99.3% of lines, 99.0% of branches |
+* **F1**: commit 020a22d on the first 3,620 x 2,410 um outline, with a whole `signoff run` (both modes, three corners, DRC and LVS) and the own checks. Record: `runs/full-pass-f1.rst`.
+* **F2**: RTL 25f3172 through the flow of commit cee7986 on the frozen outline, 3,665 x 2,443 um, with the designed clock tree (`runs/tree-f2.rst`). `signoff run` ran on its routed database in two parts, without DRC, mutants and coverage. Mutants and coverage ran on the same RTL (`runs/bench-and-mutants.rst`); DRC was not run on F2 (F1 was DRC clean). The own checks ran in full. Record: `runs/full-pass-f2.rst`.
 
-Open, by class (each in `signoff/pending` or in `runs/full-pass-f1.rst`):
+The SRAMs have a typical-only Liberty, so every timing figure that crosses a macro is an estimate.
 
-* **Timing.** Setup at ss misses by 2.129 ns on 207 endpoints, mostly on nets from the residual store to the far banks. Hold misses by up to 0.122 ns on scan hops between bank wrappers. Both were repaired only on placement and global-route parasitics. The next step is an ECO stage on the routed database with extracted parasitics.
-* **Electrical.** Nets left overloaded after the antenna diodes and the routed wire break the slew and capacitance limits. The same ECO stage must run repair_design.
-* **Clock tree.** The tree is about 7 ns deep at ss and balances gated and ungated branches coarsely, so port registers spread by up to 1.55 ns and some gated leaves have slow clock pins. The next step is an own trunk to the clock gates.
-* **Antenna.** One SRAM address net is over the side-area ratio after five repair rounds.
-* **Outline.** The routed cells give 47.2% over the L. The frozen outline for 46% is 3,665 x 2,443 um (derived in `doc/specification.rst`, section Sizes) and takes effect in the next pass.
-* **Run time.** Detailed routing and its antenna rounds took 2 h 22 min of the 3 h 47 min flow.
+| target | specification | F1 | F2 |
+|---|---|---|---|
+| throughput, 12-pixel block | at most 31,250 cycles | 26,836 cycles | 26,836 cycles (RTL) |
+| full-rate line, 16 blocks | at most 500,000 cycles | not run | 429,525 cycles (RTL); the line run passes on the final netlist in gate-level simulation |
+| core clock, setup | 12.5 ns at ss_100C_1v60 | -2.129 ns at ss | -0.134 ns at ss (13 endpoints), +2.683 ns at tt, +3.809 ns at ff |
+| hold, func | 50 ps uncertainty, every corner | -0.122 ns worst (tt) | -0.059 ns at ss, -0.067 ns at tt, -0.056 ns at ff (3 to 26 endpoints) |
+| clock tree | port registers within 0.5 ns of their mean; clock pin slew 150 ps at tt | 1.552 ns; 1,131 ps on 146 pins; about 7 ns insertion at ss | port registers pass (0.351 ns); clock pin slew 464.8 ps on 397 pins; 5.97 ns mean insertion at ss |
+| slew, capacitance | Liberty and 1 ns | 2,389 slew and 30 capacitance misses at ss | 1,917 slew misses at ss (worst 2.297 ns), 86 capacitance misses |
+| antennas | no violation | one net | none |
+| size | about 38,000 cells | 35,236 synthesized, 59,145 routed | 35,467 synthesized, 45,891 in the final netlist |
+| utilization over the L | 46% | 47.2% (old outline) | 45.5% on the frozen outline |
+| die | at most 8,953,600 um2 (locked goal) | 8,724,200 um2 | 8,953,595 um2 |
+| routing | met1 to met4, no violation | no marker, open or short | 600 Min_Area markers on met3 and one on met1 in the written database (cause below); the detailed route itself ended with none |
+| approved cells only | no other cell | pass | pass (synthesized, final netlist, routed database) |
+| hold buffers | under 8% of cell area | 7.13% (6,995) | 0.84% (768) |
+| static IR drop | within 3% per rail | 0.46% VDD, 0.47% VSS | not recorded at landing |
+| power | reported | 123.6 mW (workload run) | not recorded at landing |
+| DRC and LVS | clean | clean, clean | DRC not run; LVS not recorded at landing |
+| scan | eight chains | 7 x 779-780 + 76, shift simulation passes | 7 x 791-792 + 76 (5,618 flops), shift simulation passes |
+| four-state reset | no unknown control output after reset | pass | pass (synthesized netlist of 25f3172) |
 
-The locked planned size (76,000 cells) is twice the requirements' figure of about 38,000, so the size check cannot fail on it. This stands in `signoff/pending` under a project key.
+Flow times of F2 on eight threads: synthesis and floorplan 3 min, placement 27 min, clock tree 9 min, repair and global route 11 min, detailed route 36 min (F1: 2 h 22 min with its antenna rounds), antenna rounds 70 min (878, 142, 32, 4 and 1 nets, none left), finishing and GDS 7 min.
+
+Open, by class (rows in `signoff/pending`):
+
+* **Timing.** Setup misses by 0.134 ns at ss on 13 endpoints inside lane 0's product multiplier, and hold by up to 0.067 ns on 3 to 26 endpoints (scan input into a lane, a bank's address register into its macro). Both were repaired last on placement parasitics before the global route. Next: the lanes regioned about the channel's centre, and repairs after routing.
+* **Electrical.** 1,917 slew and 86 capacitance misses at ss, from the diodes of the antenna rounds and the routed wire after the last repair_design. The repair after detailed routing exists as the router's hook, but its rounds are off by default: each detailed route after a change took 15 to 30 minutes on F2. A separate repair stage on the reloaded database did not work with this OpenROAD (RSZ-0074, a crash in the global router's callbacks, DRT-1010), shown on the platform's example design.
+* **Clock slew.** 397 register clock pins over 150 ps at tt, worst 464.8 ps, behind the clkbuf_8 register buffers of the tree's hook.
+* **Routing.** The hook after the detailed route extracted parasitics in the router's session before the database was written, which drops the router's patches, and left 600 Min_Area markers on met3 (and one NS_Metal marker on met1, cause not known yet). The hook now uses global-route estimates; the fix takes effect in the next route.
+* **Placement.** The lanes still gather in the west half of the lane channel (picture), although S now stands over the channel's centre. Next: regions for the lanes and crossbars.
+* **Clock tree depth.** About 6 ns at ss, against the 3 ns that the review expected: each clock stage costs about 0.45 ns at ss and the pin enters 2 mm from the root (specification, Clock tree).
+* **Not run on F2.** DRC, the full `make signoff` from a clean checkout, the hand-off views from a routed database, and `signoff run --release`.
+
+The locked planned size (`cells = 76000`) is a ceiling by intent, twice the requirements' estimate. Its former project row in `signoff/pending` is removed; the count against about 38,000 cells stays a figure of this README (35,467 synthesized cells in F2).
 
 ## Use
 
