@@ -1,6 +1,10 @@
 import argparse
 import re
+import os
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import notch  # noqa: E402
 
 import odb
 
@@ -18,21 +22,10 @@ def fail(message):
 
 # OUTLINE
 def notch_box(block):
-    """The north-east corner that every routing layer's obstructions keep free of the block."""
-    die = block.getDieArea()
-    routing = {layer.getName() for layer in block.getTech().getLayers() if layer.getType() == "ROUTING"}
-    found = {}
-    for obstruction in block.getObstructions():
-        box = obstruction.getBBox()
-        if box.xMax() == die.xMax() and box.yMax() == die.yMax():
-            found.setdefault(box.getTechLayer().getName(), set()).add((box.xMin(), box.yMin()))
-    corners = set.union(*found.values()) if found else set()
-    if set(found) != routing or len(corners) != 1:
-        fail(f"no single notch obstruction on every routing layer (found {sorted(found)})")
-    x, y = corners.pop()
-    if not (die.xMin() < x < die.xMax() and die.yMin() < y < die.yMax()):
-        fail("the notch obstruction does not leave an L")
-    return x, y
+    try:
+        return notch.notch_corner(block)
+    except ValueError as error:
+        fail(str(error))
 
 
 def microns(value, scale):

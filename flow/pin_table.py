@@ -3,6 +3,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import notch  # noqa: E402
+
 import odb
 
 BIT = re.compile(r"(.+)\[(\d+)\]$")
@@ -19,21 +22,10 @@ def microns(value, scale):
 
 # OUTLINE
 def notch_corner(block):
-    """South-west corner of the obstruction that every routing layer has in the north-east of the die."""
-    die = block.getDieArea()
-    routing = {layer.getName() for layer in block.getTech().getLayers() if layer.getType() == "ROUTING"}
-    found = {}
-    for obstruction in block.getObstructions():
-        shape = obstruction.getBBox()
-        if shape.xMax() == die.xMax() and shape.yMax() == die.yMax():
-            found.setdefault(shape.getTechLayer().getName(), set()).add((shape.xMin(), shape.yMin()))
-    corners = set.union(*found.values()) if found else set()
-    if set(found) != routing or len(corners) != 1:
-        fail(f"no single notch obstruction on every routing layer (found {sorted(found)})")
-    x, y = corners.pop()
-    if not (die.xMin() < x < die.xMax() and die.yMin() < y < die.yMax()):
-        fail("the notch obstruction does not leave an L")
-    return x, y
+    try:
+        return notch.notch_corner(block)
+    except ValueError as error:
+        fail(str(error))
 
 
 def l_edges(block):
