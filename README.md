@@ -34,7 +34,7 @@ The SRAMs have a typical-only Liberty, so every timing figure that crosses a mac
 | hold buffers | under 8% of cell area | 7.13% (6,995) | 0.84% (768) |
 | static IR drop | within 3% per rail | 0.46% VDD, 0.47% VSS | 0.50% VDD, 0.50% VSS (8.9 mV), from the strap ends |
 | power | reported | 123.6 mW (workload run) | 125 mW (line run activity; SRAMs at 3 mW each, an estimate) |
-| DRC and LVS | clean | clean, clean | DRC not run; LVS had not finished at landing |
+| DRC and LVS | clean | clean, clean | DRC not run; LVS clean (11 of 11) |
 | scan | eight chains | 7 x 779-780 + 76, shift simulation passes | 7 x 791-792 + 76 (5,618 flops), shift simulation passes |
 | four-state reset | no unknown control output after reset | pass | pass (synthesized netlist of 25f3172) |
 
