@@ -1,5 +1,6 @@
 name,figure,value
 hsc,bench_block_cycles,26836
+hsc,bench_line_cycles,429525
 hsc,cell_area_um2,461795
 hsc,core_area_um2,8.8228e+06
 hsc,die_area_um2,8.9536e+06
@@ -8,7 +9,7 @@ hsc,exceptions,15
 hsc,hold_slack_ns,-0.067013
 hsc,max_delays_ns,12.5
 hsc,period_ns,12.5
-hsc,power_mw,123.612
+hsc,power_mw,125.395
 hsc,setup_slack_ns,-0.133843
 hsc,synth_cells,35467
 hsc,timed_endpoints,25270
