@@ -63,7 +63,7 @@ Results of the first part (all three corners, both modes)::
     FAIL  antenna      no violation; failed only on its stale pending row
     PASS  lock, design, size, placement, grid, macros, corners, parasitics, constrained, exceptions, sdc
 
-Second part: structure, equiv, crossings, bench (16 of 16), gatesim (24 of 24, the line run on the final netlist included), power (125 mW on the line run's activity, SRAMs at 3 mW each, an estimate), ir (0.50% on VDD and on VSS, 8.9 mV), rtl and lvs (11 of 11) passed; goals had not finished when this record was written.
+Second part: structure, equiv, crossings, bench (16 of 16), gatesim (24 of 24, the line run on the final netlist included), power (125 mW on the line run's activity, SRAMs at 3 mW each, an estimate), ir (0.50% on VDD and on VSS, 8.9 mV), rtl and lvs (11 of 11) passed. Goals ended in an error in this part only because die_area_um2 is measured by the size check of the first part (8,953,595 um2 there, against at most 8,953,600); bench_block_cycles met its goal.
 
 The clocks and antenna checks failed on pending rows under which nothing failed any more (port skew, antenna nets); those rows are gone. The routing markers come from the repair hook: it ran extract_parasitics in the router's session before the database was written, and extraction drops the router's patches. The hook now uses global-route estimates, and the next route will show whether the NS_Metal marker has another cause.
 
