@@ -5,7 +5,9 @@ FLOW_STAMPS = $(FLOW_BUILD)/stamps
 FLOW_WORK = $(FLOW_BUILD)/orfs
 FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/hsc/base
 FLOW_DESIGN_JSON ?= design.json
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+# ORFS runs serially (-j1): under a parallel parent, its rule for 1_2_yosys.v and 1_2_yosys.sdc runs
+# synthesis twice at once into the same files, and stages named together start side by side.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(abspath $(FLOW_WORK)) HSC_DESIGN_JSON=$(abspath $(FLOW_DESIGN_JSON)) NUM_CORES=$(FLOW_CORES)
 
 RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_DESIGN_JSON))
