@@ -91,7 +91,7 @@ The plan was reviewed against the requirements before any design work, by workin
    * - R16
      - Registers behind the new register buffers (clkbuf_8) saw up to 310 ps of clock slew at tt, on 334 pins, against 150 ps.
      - serious
-     - The repair after detailed routing makes every register buffer clkbuf_16.
+     - The repair stage after detailed routing makes every register buffer clkbuf_16 and splits each leaf clock net whose register pins spread over more than 150 um: each group of pins within 100 um gets its own copy of the driving buffer on the same input net, so no register gains a clock stage.
      - ``make clock-report`` and the sign-off ``clocks`` check on the routed database.
    * - R17
      - A copy of a clock gate takes its enable from the original's net, up to a tile away, and its own clock arrives before its registers, so the enable's setup shrinks and a late copy could take a hold miss.
@@ -116,7 +116,7 @@ The plan was reviewed against the requirements before any design work, by workin
    * - R21
      - Without diodes at global route, the SRAM inputs, whose antenna gate area exists only in the run-time LEF, may keep antenna misses that the detailed route's rounds do not clear.
      - serious
-     - The detailed route repairs what its wires leave, and the repair after detailed routing checks antennas after each of its routes and repairs again.
+     - The detailed route repairs what its wires leave, and the repair stage after detailed routing checks antennas after each of its routes and repairs again.
      - The sign-off ``antenna`` check on the final database.
    * - R22
      - The specification's first insertion budget did not add up to its own target and left out the balancing chains.

@@ -156,7 +156,7 @@ The reader's technology LEF must define an ``OVERLAP`` layer. The sky130hd techn
 Parasitics
 ----------
 
-The PDK holds OpenRCX rules for three RC corners, each derived from three extractors (``calibre``, ``magic``, ``spef_extractor``). The flow's platform has one set of its own (``rcx_patterns.rules``), which the flow uses for the ``6_final.spef`` of its final report. We take the ``calibre`` rules at each corner, as the sign-off does, with the slow corner on maximum RC and the fast corner on minimum RC.
+The PDK holds OpenRCX rules for three RC corners, each derived from three extractors (``calibre``, ``magic``, ``spef_extractor``). The flow's platform has one set of its own (``rcx_patterns.rules``), which the flow uses for the ``6_final.spef`` of its final report. We take the ``calibre`` rules at each corner, as the sign-off does, with the slow corner on maximum RC and the fast corner on minimum RC. The same script (``flow/extract.tcl``, one corner per session) serves the hand-off SPEF and the flow's repair stage after detailed routing.
 
 .. list-table::
    :header-rows: 1

@@ -715,6 +715,8 @@ The latest branch sets the target and every other branch is delayed to it, so th
 
 After the tree the constraints are read again, so that the port budgets count from the mean arrival at the port registers. Setup is repaired at ss and hold at ss, tt and ff with plain buffers only.
 
+Clock slew. A register buffer drives the registers of its unit wherever they lie, and in run F2 26 such nets, spread over 250 to 590 um, gave 397 register clock pins up to 465 ps of slew at tt. The repair stage after detailed routing makes every register buffer clkbuf_16 and splits each leaf clock net whose register pins spread over more than 150 um: the pins are halved across the longer side of their box until each group spans at most 100 um, and each group gets a copy of the driving buffer at its centre, on the same input net. No register gains a clock stage; the copies add load to the net above them.
+
 Power grid
 ----------
 
@@ -723,4 +725,4 @@ Power grid
 * met5 horizontal straps, 1.6 um wide at a 27.2 um pitch (ten rows). They are the block's supply pins and carry no signal.
 * The SRAMs' met4 rings (vccd1, vssd1, joined to VPWR and VGND) reach the met5 straps that pass over them through a macro grid.
 
-Signals route on met1 to met4, and the clock on met3 and met4. Taps (tapvpwrvgnd_1) stand every 14 um along each row, and rows are cut under each macro and its halo.
+Signals route on met1 to met4, and the clock on met2 to met4 (design review R19). Taps (tapvpwrvgnd_1) stand every 14 um along each row, and rows are cut under each macro and its halo.

@@ -6,5 +6,5 @@ export SKIP_ANTENNA_REPAIR = 1
 # one track at most, in the gcells that hold the top bank row's write pins, where the macro covers the gcell's
 # lower 0.8 um and the router counts no vertical track there (56 to 68 such gcells on the frozen outline). The
 # detailed router's pin access serves those pins.
-# The timing and slew repair after detailed routing runs in the router's own session (see the hook).
-export POST_DETAIL_ROUTE_TCL = $(HSC_ROOT)/flow/route_repair.tcl
+# The timing, slew and clock-slew repair after detailed routing is a stage of its own (flow/eco.tcl), which
+# reads the routed database and extracted parasitics.

@@ -20,8 +20,17 @@ PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/scan_stitch.tcl flow/pins.tcl
 LEGAL_INPUTS = $(FLOW_STAMPS)/place flow/conb_padding.tcl
 CTS_INPUTS = $(FLOW_STAMPS)/legal flow/config_cts.mk flow/cts_pre.tcl flow/cts_post.tcl
 GRT_INPUTS = $(FLOW_STAMPS)/cts flow/config_route.mk flow/global_route.tcl flow/route_pre.tcl flow/route_post.tcl
-ROUTE_INPUTS = $(FLOW_STAMPS)/grt flow/route_repair.tcl
-FINISH_INPUTS = $(FLOW_STAMPS)/route
+ROUTE_INPUTS = $(FLOW_STAMPS)/grt
+ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.tcl flow/extract.tcl flow/conb_padding.tcl
+FINISH_INPUTS = $(FLOW_STAMPS)/eco
+# EXTRACTION RULES
+# OpenRCX rules from the PDK, with the same RC corner at each library corner as in sign-off. The hand-off views and
+# the repair after detailed routing (whose flow corners are slow, typ and fast) read them.
+RCX_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
+RCX_ss_100C_1v60 = $(RCX_RULES_DIR)/rules.openrcx.sky130A.max.calibre
+RCX_tt_025C_1v80 = $(RCX_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
+RCX_ff_n40C_1v95 = $(RCX_RULES_DIR)/rules.openrcx.sky130A.min.calibre
+
 PLACED_ODB = $(FLOW_RESULTS)/3_5_place_dp.odb
 ROUTED_ODB = $(FLOW_RESULTS)/6_final.odb
 
@@ -35,8 +44,9 @@ define staged
 	fi
 endef
 
-.PHONY: cells views synth floorplan place legal cts grt route finish congestion check-cells check-floorplan \
-	check-cells-routed check-floorplan-routed test-cells test-floorplan flow-report clock-report distance-report
+.PHONY: cells views synth floorplan place legal cts grt route eco finish congestion check-cells check-floorplan \
+	check-cells-routed check-floorplan-routed test-cells test-floorplan flow-report clock-report distance-report \
+	route-picture
 
 cells:
 	$(call staged,cells,$(PYTHON) flow/approved_cells.py --out $(FLOW_BUILD)/cells,$(CELL_INPUTS))
@@ -65,10 +75,19 @@ grt: cts
 		&& $(ORFS) RUN_SCRIPT=$(abspath flow/global_route.tcl) RUN_LOG_NAME_STEM=5_1_grt run \
 		&& test -f $(FLOW_RESULTS)/5_1_grt.odb,$(GRT_INPUTS))
 
+# The detailed route's database is kept as 5_2_drt.odb, which the repair stage reads; the repaired one
+# becomes 5_2_route.odb, where the flow's filler step takes it up.
 route: grt
-	$(call staged,route,$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(ROUTE_INPUTS))
+	$(call staged,route,$(ORFS) do-5_2_route && cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_drt.odb,$(ROUTE_INPUTS))
 
-finish: route
+eco: route
+	$(call staged,eco,rm -f $(FLOW_RESULTS)/5_2_eco.odb \
+		&& HSC_RCX_RULES="slow $(RCX_ss_100C_1v60) typ $(RCX_tt_025C_1v80) fast $(RCX_ff_n40C_1v95)" \
+			$(ORFS) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_2_eco run \
+		&& cp $(FLOW_RESULTS)/5_2_eco.odb $(FLOW_RESULTS)/5_2_route.odb \
+		&& $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc,$(ECO_INPUTS))
+
+finish: eco
 	$(call staged,finish,$(ORFS) do-finish do-gds,$(FINISH_INPUTS))
 
 check-cells: legal
@@ -111,6 +130,12 @@ test-floorplan:
 flow-report: legal
 	HSC_ROOT=$(CURDIR) HSC_ODB=$(abspath $(PLACED_ODB)) openroad -no_splash -exit flow/report_place.tcl
 	klayout -zz -r flow/layout_png.py -rd def_file=$(FLOW_BUILD)/reports/place.def -rd out=$(FLOW_BUILD)/place.png \
+		-rd lefs="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+		$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(wildcard $(FLOW_BUILD)/views/*.lef))"
+
+# The picture of the routed layout in the README (runs/route.png), from the final DEF.
+route-picture:
+	klayout -zz -r flow/layout_png.py -rd def_file=$(FLOW_RESULTS)/6_final.def -rd out=runs/route.png -rd wires=1 \
 		-rd lefs="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 		$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(wildcard $(FLOW_BUILD)/views/*.lef))"
 

@@ -8,13 +8,6 @@ HANDOFF_MODES = func shift
 HANDOFF_SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_GDS = $(foreach sram,$(HANDOFF_SRAMS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(sram).gds)
 
-# EXTRACTION RULES
-# OpenRCX rules from the PDK, with the same RC corner at each library corner as in sign-off.
-RCX_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
-RCX_ss_100C_1v60 = $(RCX_RULES_DIR)/rules.openrcx.sky130A.max.calibre
-RCX_tt_025C_1v80 = $(RCX_RULES_DIR)/rules.openrcx.sky130A.nom.calibre
-RCX_ff_n40C_1v95 = $(RCX_RULES_DIR)/rules.openrcx.sky130A.min.calibre
-
 HANDOFF_SOURCE = $(HANDOFF_OUT)/work/source
 HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/spef/hsc_$(corner).spef)
 HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/lib/hsc_$(corner).lib)
@@ -51,8 +44,9 @@ $(HANDOFF_OUT)/lef/hsc.lef: $(HANDOFF_OUT)/work/hsc_raw.lef flow/handoff_lef.py
 	openroad -python -no_splash -exit flow/handoff_lef.py --odb $(HANDOFF_ODB) --raw $< --out $@
 
 # PARASITICS AND TIMING
-$(HANDOFF_OUT)/spef/hsc_%.spef: $(HANDOFF_SOURCE) flow/handoff_spef.tcl
-	HANDOFF_CORNER=$* HANDOFF_RCX_RULES=$(RCX_$*) $(HANDOFF_OPENROAD) flow/handoff_spef.tcl
+$(HANDOFF_OUT)/spef/hsc_%.spef: $(HANDOFF_SOURCE) flow/extract.tcl
+	EXTRACT_ODB=$(abspath $(HANDOFF_ODB)) EXTRACT_CORNER=$* EXTRACT_RULES=$(RCX_$*) EXTRACT_SPEF=$(abspath $@) \
+		openroad -threads 1 -no_splash -exit -no_init flow/extract.tcl
 
 $(HANDOFF_OUT)/sdc/hsc_%.sdc: $(HANDOFF_SPEFS) constraints/%.sdc flow/handoff_sdc.tcl
 	HANDOFF_MODE=$* $(HANDOFF_OPENROAD) flow/handoff_sdc.tcl

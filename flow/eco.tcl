@@ -1,0 +1,342 @@
+# REPAIR AFTER DETAILED ROUTING
+# A stage of its own on the detailed route's database (5_2_drt.odb): it extracts each flow corner, repairs
+# clock-pin slew, slew and capacitance, setup and hold on those parasitics, legalizes only the new and
+# changed cells, routes again the nets whose pins changed, repairs antennas and writes 5_2_eco.odb. A round
+# repeats while it gains, up to ECO_ROUNDS (2 unless set).
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_drt.odb 5_1_grt.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+source $::env(HSC_ROOT)/flow/flow.sdc
+set_propagated_clock [all_clocks]
+source $::env(HSC_ROOT)/flow/conb_padding.tcl
+set block [ord::get_db_block]
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+set work $::env(RESULTS_DIR)/eco
+file mkdir $work
+
+# LAYERS
+# As at global route (flow/route_pre.tcl), for the nets that this stage routes again.
+set_routing_layers -signal met1-met4 -clock met2-met4
+set_global_routing_layer_adjustment met1 0.4
+set_global_routing_layer_adjustment met2 0.2
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
+# PARASITICS
+# Each flow corner is extracted from the database as written, in sessions of their own side by side, with
+# the rules of flow/flow.mk (HSC_RCX_RULES: corner and rules file in pairs).
+proc extract_corners {tag} {
+  set odb $::work/$tag.odb
+  write_db $odb
+  set jobs {}
+  set commands {}
+  foreach {corner rules} $::env(HSC_RCX_RULES) {
+    set spef $::work/${tag}_$corner.spef
+    file delete $spef
+    lappend jobs $corner $spef
+    lappend commands "EXTRACT_ODB=$odb EXTRACT_CORNER=$corner EXTRACT_RULES=$rules EXTRACT_SPEF=$spef\
+      openroad -threads 1 -no_splash -exit -no_init $::env(HSC_ROOT)/flow/extract.tcl\
+      > $::work/${tag}_$corner.log 2>&1 &"
+  }
+  exec sh -c "[join $commands "\n"]\nwait"
+  # A missing or empty SPEF stops the stage.
+  foreach {corner spef} $jobs {
+    if {![file exists $spef] || [file size $spef] == 0} {
+      error "extraction of $corner failed, see $::work/${tag}_$corner.log"
+    }
+    read_spef -corner $corner $spef
+  }
+  file delete $odb
+}
+
+proc summary {tag} {
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  # The STA's own figures are in seconds.
+  set setup [expr {1e9 * [sta::worst_slack_cmd max]}]
+  set tns [expr {1e9 * [sta::total_negative_slack_cmd max]}]
+  set hold [expr {1e9 * [sta::worst_slack_cmd min]}]
+  utl::info FLW 60 [format "%s: setup %.3f ns (TNS %.3f), hold %.3f ns, %d slew and %d capacitance misses" \
+    $tag $setup $tns $hold $slews $caps]
+  return [list $setup $hold $slews $caps]
+}
+
+# NETS TO ROUTE AGAIN
+# A net's signature lists its pins with their cell, master, place and orientation. A net whose signature
+# changed loses its wires and is routed again.
+proc net_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+proc destroy_changed_wires {block before} {
+  set destroyed 0
+  dict for {name pins} [net_signatures $block] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      continue
+    }
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  return $destroyed
+}
+
+# The detailed router misreads the wires of a routed database that it reads afresh: where a path turns and
+# the point after the turn carries a wire extension it stops on a non-orthogonal segment (DRT-1010, 1,799 nets
+# in run F2's database), and its own check of that database, unchanged, found over 30,000 shorts, spacing and
+# minimum-area markers that the sign-off check of the same database does not see (600 minimum-area markers
+# only). The stage's first detailed route therefore starts from the guides alone: every net loses its wires
+# and keeps its guides. Later routes of the same session keep the router's own state.
+proc destroy_all_wires {block} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  utl::info FLW 70 "$destroyed nets lose their wires and are routed again from their guides."
+}
+
+# LEGALIZATION
+# Cells that kept their master and place are locked while the new and resized ones are legalized, so
+# that only those move.
+proc legalize_changes {block before} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set failed [catch {detailed_placement} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    utl::warn FLW 64 "Legalizing only the changed cells failed ($message); legalizing all cells."
+    detailed_placement
+  }
+  check_placement
+}
+
+proc cell_masters {block} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $masters
+}
+
+# CLOCK-PIN SLEW
+# The tree's hook gives registers that share a net with other clock pins a clkbuf_8 of their own
+# (register_split). Where those registers spread, their clock pins saw up to 465 ps of slew at tt (run
+# F2, limit 150 ps), so each such buffer becomes clkbuf_16.
+proc upsize_register_buffers {block} {
+  set strong [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match register_split* [$inst getName]] && [[$inst getMaster] getName] ne [$strong getName]} {
+      $inst swapMaster $strong
+      incr count
+    }
+  }
+  utl::info FLW 63 "$count register clock buffers upsized to clkbuf_16."
+}
+
+# Clock nets whose register pins spread over more than CLOCK_SPAN_UM are split by the spread: the pins are
+# halved across the longer side of their box until each group spans at most CLOCK_GROUP_UM, and each group
+# gets a copy of the driving clock buffer at its centre, on the same input net. Each register keeps its
+# number of clock stages. In run F2 the slow pins (up to 465 ps) sat on nets of 250 to 590 um.
+set ::clock_span_um 150
+set ::clock_group_um 100
+
+proc pin_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc span_of {points} {
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 1 0]
+    lappend ys [lindex $point 1 1]
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [list $dx $dy]
+}
+
+# points: a list of {iterm {x y}}; returns groups of such points.
+proc split_points {points limit} {
+  lassign [span_of $points] dx dy
+  if {[llength $points] < 2 || max($dx, $dy) <= $limit} {
+    return [list $points]
+  }
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set sorted [lsort -integer -index [list 1 $axis] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_points [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_points [lrange $sorted $half end] $limit]]
+}
+
+proc split_clock_nets {block} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set span_limit [expr {$::clock_span_um * $dbu}]
+  set group_limit [expr {$::clock_group_um * $dbu}]
+  set buffers 0
+  set nets 0
+  foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$input getNet] eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    # A leaf clock net: every load is a register's or gate's clock pin or a macro's clock. Nets into
+    # further buffers (the trunk and branches) are long by design and stay as built.
+    set points {}
+    set clock 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $inst} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      if {$pin ni {CLK clk0 clk1}} {
+        set clock 0
+        break
+      }
+      lappend points [list $iterm [pin_point $iterm]]
+    }
+    if {!$clock || [llength $points] < 2 || [tcl::mathfunc::max {*}[span_of $points]] <= $span_limit} {
+      continue
+    }
+    set groups [split_points $points $group_limit]
+    incr nets
+    set index 0
+    foreach group $groups {
+      set sx 0
+      set sy 0
+      foreach point $group {
+        incr sx [lindex $point 1 0]
+        incr sy [lindex $point 1 1]
+      }
+      set x [expr {$sx / [llength $group]}]
+      set y [expr {$sy / [llength $group]}]
+      if {$index == 0} {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+      } else {
+        set name "[$inst getName]_split$index"
+        set copy [odb::dbInst_create $block [$inst getMaster] $name]
+        set copy_net [odb::dbNet_create $block "[$net getName]_split$index"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [$input getNet]
+        [$copy findITerm X] connect $copy_net
+        foreach point $group {
+          set iterm [lindex $point 0]
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr buffers
+      }
+      incr index
+    }
+  }
+  utl::info FLW 69 "$nets clock nets over $::clock_span_um um split: $buffers buffer copies."
+}
+
+# DETAILED ROUTE
+set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -verbose 1]
+
+# ROUNDS
+extract_corners routed
+set previous [summary "routed"]
+for {set round 1} {$round <= $rounds} {incr round} {
+  set signatures [net_signatures $block]
+  set masters [cell_masters $block]
+  global_route -start_incremental
+  if {$round == 1} {
+    upsize_register_buffers $block
+    split_clock_nets $block
+    global_connect
+  }
+  # Slew and capacitance with a tenth of margin, then setup, then hold at every flow corner.
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  repair_timing -setup -setup_margin 0.05 -verbose
+  repair_timing -hold -hold_margin 0.05 -verbose
+  legalize_changes $block $masters
+  set destroyed [destroy_changed_wires $block $signatures]
+  utl::info FLW 61 "Round $round: $destroyed nets to route again."
+  global_route -end_incremental
+  if {$round == 1} {
+    destroy_all_wires $block
+  }
+  detailed_route {*}$drt_args
+
+  # Diodes for what the route leaves, then the wires they change.
+  for {set antenna_round 0} {$antenna_round < 3 && [check_antennas]} {incr antenna_round} {
+    repair_antennas
+    detailed_route {*}$drt_args
+  }
+
+  extract_corners round$round
+  set current [summary "round $round"]
+  lassign $previous setup hold slews caps
+  lassign $current new_setup new_hold new_slews new_caps
+  if {$new_slews == 0 && $new_caps == 0 && $new_setup >= 0 && $new_hold >= 0} {
+    break
+  }
+  if {$new_slews >= $slews && $new_caps >= $caps && $new_setup <= $setup && $new_hold <= $hold} {
+    utl::warn FLW 62 "Round $round gained nothing; stopping."
+    break
+  }
+  set previous $current
+}
+
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/eco_timing.txt
+report_checks -path_delay min -group_path_count 5 -format end >> $::env(REPORTS_DIR)/eco_timing.txt
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_electrical.txt
+if {![design_is_routed]} {
+  error "Design has unrouted nets."
+}
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb

@@ -59,7 +59,7 @@ The locked planned size (`cells = 76000`) is a ceiling by intent, twice the requ
 | `make ci` | the test command: model self-test, the tests of the cell-list, floorplan and own sign-off scripts, `signoff run --only lock,design,bench,mutants,coverage`, the flow through detailed placement, the cell and floorplan checks on the placed database and `signoff run --early`; `.ci/run` runs it as `make -j3` |
 | `make signoff` | the flow to GDS, then `signoff run signoff/hsc.toml` and the own checks on the routed database (scan shift, four-state reset run, approved cells, hold-buffer share, utilization and floorplan); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make synth`, `floorplan`, `place`, `legal`, `cts`, `grt`, `route`, `finish` | the flow stages, each redone only when the content of its inputs changes; `route` includes the repair after detailed routing |
+| `make synth`, `floorplan`, `place`, `legal`, `cts`, `grt`, `route`, `eco`, `finish` | the flow stages, each redone only when the content of its inputs changes; `eco` is the repair after detailed routing (`flow/eco.tcl`): extraction at three corners, clock-slew, slew, capacitance, setup and hold repair, and a new detailed route with its antenna rounds |
 | `make handoff`, `make check-handoff` | the hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF at three corners, one SDC per mode) from the routed database into `build/handoff/`, and their own check |
 | `make clock-report`, `make distance-report`, `make pin-table` | the tree's insertion, port-register skew and clock slew at each corner; the longest bank paths at placement; the generated pin table of the integration notes |
 | `make flow-report`, `make congestion` | timing, cell count and a picture of the placed design, and its global route |
