@@ -715,7 +715,7 @@ The latest branch sets the target and every other branch is delayed to it, so th
 
 After the tree the constraints are read again, so that the port budgets count from the mean arrival at the port registers. Setup is repaired at ss and hold at ss, tt and ff with plain buffers only.
 
-Clock slew. A register buffer drives the registers of its unit wherever they lie, and in run F2 26 such nets, spread over 250 to 590 um, gave 397 register clock pins up to 465 ps of slew at tt. The repair stage after detailed routing makes every register buffer clkbuf_16 and splits each leaf clock net whose register pins spread over more than 150 um: the pins are halved across the longer side of their box until each group spans at most 100 um, and each group gets a copy of the driving buffer at its centre, on the same input net. No register gains a clock stage; the copies add load to the net above them.
+Clock slew. A register buffer drives the registers of its unit wherever they lie, and in run F2 26 such nets, spread over 250 to 590 um, gave 397 register clock pins up to 465 ps of slew at tt. The repair stage after detailed routing makes every register buffer clkbuf_16. Splitting the spread nets, with a copy of the buffer for each group of pins within 100 um on the same input net, was tried on F2's database and taken out again: after its route, hold on scan inputs fell to -0.935 ns (from -0.059 ns). The likely cause, not yet confirmed by a path report, is the copies' input wire, often driven by a clkbuf_2 of the balancing, which delays whole units. Leaf nets of a bounded spread need the tree's leaf clustering, before the balancing.
 
 Power grid
 ----------

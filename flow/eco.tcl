@@ -1,8 +1,9 @@
 # REPAIR AFTER DETAILED ROUTING
 # A stage of its own on the detailed route's database (5_2_drt.odb): it extracts each flow corner, repairs
 # clock-pin slew, slew and capacitance, setup and hold on those parasitics, legalizes only the new and
-# changed cells, routes again the nets whose pins changed, repairs antennas and writes 5_2_eco.odb. A round
-# repeats while it gains, up to ECO_ROUNDS (2 unless set).
+# changed cells, routes again the nets whose pins changed, repairs antennas and writes 5_2_eco.odb. Further
+# rounds (ECO_ROUNDS, 1 unless set) repeat while they gain; the first round's route alone takes about an hour
+# at eight threads, since it starts from the guides.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_drt.odb 5_1_grt.sdc
 set_dont_use $::env(DONT_USE_CELLS)
@@ -11,7 +12,7 @@ source $::env(HSC_ROOT)/flow/flow.sdc
 set_propagated_clock [all_clocks]
 source $::env(HSC_ROOT)/flow/conb_padding.tcl
 set block [ord::get_db_block]
-set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
 set work $::env(RESULTS_DIR)/eco
 file mkdir $work
 
@@ -148,7 +149,11 @@ proc legalize_changes {block before} {
     utl::warn FLW 64 "Legalizing only the changed cells failed ($message); legalizing all cells."
     detailed_placement
   }
+  # The tie cells' padding binds new placements only: four tie cells of run F3's routed database already
+  # had a neighbour within it when the stage began. Overlaps and rows are checked without it.
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
   check_placement
+  source $::env(HSC_ROOT)/flow/conb_padding.tcl
 }
 
 proc cell_masters {block} {
@@ -175,114 +180,6 @@ proc upsize_register_buffers {block} {
   utl::info FLW 63 "$count register clock buffers upsized to clkbuf_16."
 }
 
-# Clock nets whose register pins spread over more than CLOCK_SPAN_UM are split by the spread: the pins are
-# halved across the longer side of their box until each group spans at most CLOCK_GROUP_UM, and each group
-# gets a copy of the driving clock buffer at its centre, on the same input net. Each register keeps its
-# number of clock stages. In run F2 the slow pins (up to 465 ps) sat on nets of 250 to 590 um.
-set ::clock_span_um 150
-set ::clock_group_um 100
-
-proc pin_point {iterm} {
-  set box [[$iterm getInst] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc span_of {points} {
-  set xs {}
-  set ys {}
-  foreach point $points {
-    lappend xs [lindex $point 1 0]
-    lappend ys [lindex $point 1 1]
-  }
-  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  return [list $dx $dy]
-}
-
-# points: a list of {iterm {x y}}; returns groups of such points.
-proc split_points {points limit} {
-  lassign [span_of $points] dx dy
-  if {[llength $points] < 2 || max($dx, $dy) <= $limit} {
-    return [list $points]
-  }
-  set axis [expr {$dx >= $dy ? 0 : 1}]
-  set sorted [lsort -integer -index [list 1 $axis] $points]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_points [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_points [lrange $sorted $half end] $limit]]
-}
-
-proc split_clock_nets {block} {
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set span_limit [expr {$::clock_span_um * $dbu}]
-  set group_limit [expr {$::clock_group_um * $dbu}]
-  set buffers 0
-  set nets 0
-  foreach inst [$block getInsts] {
-    if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set input [$inst findITerm A]
-    set output [$inst findITerm X]
-    set net [$output getNet]
-    if {$net eq "NULL" || [$input getNet] eq "NULL" || [llength [$net getBTerms]] > 0} {
-      continue
-    }
-    # A leaf clock net: every load is a register's or gate's clock pin or a macro's clock. Nets into
-    # further buffers (the trunk and branches) are long by design and stay as built.
-    set points {}
-    set clock 1
-    foreach iterm [$net getITerms] {
-      if {[$iterm getInst] eq $inst} {
-        continue
-      }
-      set pin [[$iterm getMTerm] getName]
-      if {$pin ni {CLK clk0 clk1}} {
-        set clock 0
-        break
-      }
-      lappend points [list $iterm [pin_point $iterm]]
-    }
-    if {!$clock || [llength $points] < 2 || [tcl::mathfunc::max {*}[span_of $points]] <= $span_limit} {
-      continue
-    }
-    set groups [split_points $points $group_limit]
-    incr nets
-    set index 0
-    foreach group $groups {
-      set sx 0
-      set sy 0
-      foreach point $group {
-        incr sx [lindex $point 1 0]
-        incr sy [lindex $point 1 1]
-      }
-      set x [expr {$sx / [llength $group]}]
-      set y [expr {$sy / [llength $group]}]
-      if {$index == 0} {
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-      } else {
-        set name "[$inst getName]_split$index"
-        set copy [odb::dbInst_create $block [$inst getMaster] $name]
-        set copy_net [odb::dbNet_create $block "[$net getName]_split$index"]
-        $copy_net setSigType CLOCK
-        [$copy findITerm A] connect [$input getNet]
-        [$copy findITerm X] connect $copy_net
-        foreach point $group {
-          set iterm [lindex $point 0]
-          $iterm disconnect
-          $iterm connect $copy_net
-        }
-        $copy setLocation $x $y
-        $copy setPlacementStatus PLACED
-        incr buffers
-      }
-      incr index
-    }
-  }
-  utl::info FLW 69 "$nets clock nets over $::clock_span_um um split: $buffers buffer copies."
-}
-
 # DETAILED ROUTE
 set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
   -verbose 1]
@@ -296,8 +193,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_route -start_incremental
   if {$round == 1} {
     upsize_register_buffers $block
-    split_clock_nets $block
-    global_connect
   }
   # Slew and capacitance with a tenth of margin, then setup, then hold at every flow corner.
   repair_design -slew_margin 10 -cap_margin 10 -verbose

@@ -237,5 +237,27 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 in mode
      - 35,467 synthesized, 45,891 in the final netlist
      - 461,795 routed
      - full-pass-f2.rst
+   * - E2a to E2c
+     - 25f3172
+     - repair stage after detailed routing on F2's routed database
+     - -0.741 (flow SDC, extracted), see record
+     -
+     - -0.059
+     -
+     - see record
+     -
+     -
+     - repair-stage-trials.rst
+   * - L1
+     - 25f3172
+     - global placement with the lanes in an exclusive fence (stopped)
+     - not reached
+     -
+     -
+     -
+     -
+     -
+     -
+     - lane-fence-trial.rst
 
 Synthesized counts include the ten macros. P2 was run with its own build folder on the recipe of S2 before the multiplier was rebalanced.

@@ -1,0 +1,10 @@
+Lane fence at placement (L1, failed)
+====================================
+
+The lanes still gather in the west half of the lane channel after F2 moved S to the east end of the west arm. L1 tried the first step of the review's remedy on F2's pin-placed database (``3_2_place_iop.odb``, RTL 25f3172): the 5,852 cells of the four lanes (``g_lane[*].u_lane``) went into one exclusive fence (``odb::dbRegion_create`` with region type ``EXCLUSIVE``) across the lane channel, x 1,046 to 3,046 um about the bank rows' centre (2,046 um) and y 466.2 to 878.4 um, 10 um clear of the macros, set up by a ``PRE_GLOBAL_PLACE_TCL`` hook in a build folder of its own at three threads. The hook is not part of the flow.
+
+Result. At the first timing-driven pass of global placement the half-perimeter wire length was 14.27 m at an overflow of 0.635, against 3.31 m at an overflow of 0.634 in F2 (the same pass), 4.3 times as long. The virtual repair_design of that pass had not ended after 40 minutes (F2's whole global placement took 21 minutes at eight threads), and the run was stopped. Neither the bank-path distances nor a picture were reached.
+
+Cause, by reasoning from the figures, not from a picture: an exclusive fence keeps every other cell out of its area, so the read, return and write crossbars and the bank-side logic of the residual store, which filled the channel's centre in F2, were pushed out of the middle 2,000 um of the channel, away from the banks they serve, while the lanes fill the fence at under a tenth of its area.
+
+Next, not run: a region that other cells may share, or a fence per lane sized to the lane, and regions for the crossbars beside their banks.

@@ -1,0 +1,39 @@
+Repair stage after detailed routing: trials on F2 (E2)
+=====================================================
+
+The repair after detailed routing became a stage of its own, ``flow/eco.tcl`` (``make eco``), between the detailed route and the filler step. It reads the detailed route's database (``5_2_drt.odb``), extracts the three flow corners with the kit's OpenRCX rules in sessions of their own (``flow/extract.tcl``, shared with the hand-off views), repairs on those parasitics and routes again. Each trial below ran it on run F2's routed database (RTL 25f3172) in a build folder of its own, at four or five threads.
+
+What the stage repairs, in its first round:
+
+* every register buffer of the tree's hook (``register_split``, clkbuf_8) becomes clkbuf_16;
+* in the trials only: leaf clock nets whose register pins spread over more than 150 um were split: the pins were halved across the longer side of their box until each group spanned at most 100 um, and each group got a copy of the driving clock buffer at its centre, on the same input net (29 nets, 67 copies on F2; F2's 397 slow clock pins sat behind 26 drivers whose nets spanned 250 to 590 um);
+* ``repair_design`` with 10% slew and capacitance margin, ``repair_timing -setup`` with 0.05 ns margin and ``repair_timing -hold`` with 0.05 ns margin at all three flow corners;
+* only new and changed cells are legalized (the others are locked), the nets whose pins changed lose their wires, the global router routes them incrementally, and the detailed route and its antenna rounds follow. A second round extracts again and repeats while it gains.
+
+On F2's database the flow's own timing read setup -0.741 ns (TNS -17.0 ns) and hold -0.059 ns, with 1,917 slew and 86 capacitance misses. The slew and capacitance counts and the hold figure equal sign-off's. The setup figure is worse than sign-off's -0.134 ns because the flow's SDC leaves ``test_mode`` free, so that shift-mode paths get hold repair, and its paths into the copies of the clock gates (``u_residual_store.u_tag_gate.u_gate_copy1``, -0.358 ns read with sign-off's parasitics) are not timed in mode ``func``, where ``test_mode`` is 0. Read with sign-off's own SPEF and the sign-off SDC, the same database gives -0.134 ns.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - result
+   * - E2a
+     - the first version: the changed nets (1,789) lose their wires
+     - repairs ran (387 slew and 8 capacitance nets, 36 setup endpoints, 129 hold buffers); the detailed route stopped at once on a wire it had written itself (DRT-1010, non-orthogonal segment on ``net86``, bank 7's ``din0[27]``)
+   * - E2b
+     - also the 1,799 nets whose wire turns just before a point with a wire extension lose their wires: the router's reader joins the point before the turn to the one after it
+     - the route ran, but its first iteration ended with 403,774 violations (208,590 shorts on met2), against 26,987 for a whole fresh route; stopped
+   * - check
+     - ``drt::check_drc`` on F2's routed database, read afresh and unchanged
+     - over 30,000 markers (the report stops at 10,000 each of shorts, spacing and minimum area), where sign-off's routing check of the same database finds 600 minimum-area markers; re-encoding the 1,798 turned wires with a junction at the turn left the count unchanged, so the router misreads more than that pattern
+   * - E2c
+     - the stage's first detailed route starts from the guides alone: every net loses its wires, the guides stay
+     - the route converged as a fresh one does (30,038 markers after the first iteration, none after the eleventh; 58 minutes of detailed routing at five threads after 6 minutes of pin access); antenna rounds 140, 12 and 3 nets. After the round the flow read 372 slew and 11 capacitance misses (from 1,917 and 86), but hold -0.935 ns on scan inputs (``u_residual_store.write_data[56]``, SCD) and setup -4.941 ns, so the clock-net split was taken out of the stage (see below)
+
+The router cannot take up a routed database that it reads afresh, in this OpenROAD version. The repair stage therefore routes every net again once, from the guides, and only its later routes in the same session are incremental.
+
+The clock-net split moved the arrival of whole units: after E2c's first round, hold on scan inputs of the residual store's write registers, whose gated leaf net had been split, read -0.935 ns, against -0.059 ns before. The likely cause is the copies' input wire, up to a few hundred micrometres, on a net that a clkbuf_2 of the balancing or a leaf buffer drives; this was not confirmed by a path report. The split was taken out, the register buffers stay clkbuf_16, and clock-pin slew on the spread nets stays open. The stage then runs one round by default, since its first route starts from the guides and takes about an hour at eight threads; more rounds are set with ECO_ROUNDS.
