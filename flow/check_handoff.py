@@ -19,10 +19,11 @@ SUPPLY_LAYER = "met5"
 CLOCK_PORTS = ["clk", "pclk"]
 TOP = "hsc"
 
-# Warnings that an OpenROAD session may give. The tap cell has a LEF and no Liberty cell, and the technology
+# Warnings that an OpenROAD session may give. The tap cell and, in a routed database, the filler cells have a
+# LEF and no Liberty cell (the power netlist keeps every physical cell with its supplies), and the technology
 # LEF has no OVERLAP layer.
 ALLOWED_WARNINGS = {
-    "netlist_pg": [r"ORD-2011\] LEF master sky130_fd_sc_hd__tapvpwrvgnd_1 has no liberty cell"],
+    "netlist_pg": [r"ORD-2011\] LEF master sky130_fd_sc_hd__(tapvpwrvgnd_1|fill_[1248]) has no liberty cell"],
     "block": [r"ODB-0176\] error: undefined layer \(OVERLAP\) referenced"],
 }
 
