@@ -261,14 +261,14 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 in mode
      - lane-fence-trial.rst
    * - F3
      - 25f3172
-     - GDS and a whole sign-off run whose DRC had not ended, after a new detailed route and the repair stage (flow 8c32c26)
+     - GDS and the whole sign-off, after a new detailed route and the repair stage (flow 8c32c26)
      - -2.140 (ss)
      - -4.364
      - -0.010 (ff)
      - 152 at global route, kept (F2's route)
-     - routing clean; DRC not ended
+     - routing and DRC clean
      - 35,467 synthesized, 46,043 in the final netlist
-     - not recorded
+     - 470,452 routed
      - full-pass-f3.rst
 
 Synthesized counts include the ten macros. P2 was run with its own build folder on the recipe of S2 before the multiplier was rebalanced.

@@ -26,7 +26,7 @@ The repair stage's own timing on the flow's SDC after its round: setup -4.595 ns
 Sign-off
 --------
 
-``signoff run signoff/hsc.toml -j 13 --record --out build/signoff/hsc`` on the routed database, with ``make -k signoff-checks`` beside it (the two halves of ``make signoff``). The pending list was F2's when it started. Results::
+``signoff run signoff/hsc.toml -j 13 --record --out build/signoff/hsc`` on the routed database, with ``make -k signoff-checks`` beside it (the two halves of ``make signoff``), 1 h in all. The pending list was F2's when it started. Results::
 
     PASS  lock, design, size, structure, equiv, bench (16 of 16), crossings, coverage, placement, antenna,
           gatesim (24 of 24), grid, parasitics, corners, macros, constrained, exceptions, sdc, mutants, power, rtl, ir
@@ -38,9 +38,11 @@ Sign-off
                        output_setup -0.828 ns on dl_data[10] (not in the pending list); hold -0.010 ns at ff, one endpoint
     FAIL  routing      no marker; failed only on its stale pending row
     PASS  lvs          11 of 11
-    (drc, goals, levels, faults and the record had not ended when these records were written)
+    PASS  drc          3 of 3 (54 minutes; density not checked), goals
+    N/A   levels, faults, record (15 figures written to runs/signoff.csv)
+    SIGNOFF FAIL hsc (not signed off): 25 passed; failed: routing, slack; open: clocks, electrical
 
-IR drop 0.51% on each rail (9.2 mV), total power 128 mW on the line run's activity (SRAMs an estimate).
+IR drop 0.51% on each rail (9.2 mV), total power 127.6 mW on the line run's activity (SRAMs an estimate).
 
 Own checks: approved cells in the synthesized netlist (35,477 instances), the final netlist (46,043) and the routed database; utilization 45.7% over the L; floorplan and scan targets; scan shift through all eight chains; the four-state reset run; hold buffers 897, 0.96% of the cell area. All pass.
 

@@ -1,16 +1,16 @@
 name,figure,value
 hsc,bench_block_cycles,26836
 hsc,bench_line_cycles,429525
-hsc,cell_area_um2,461795
+hsc,cell_area_um2,470452
 hsc,core_area_um2,8.8228e+06
 hsc,die_area_um2,8.9536e+06
 hsc,excepted_endpoints,142
 hsc,exceptions,15
-hsc,hold_slack_ns,-0.067013
+hsc,hold_slack_ns,-0.009971
 hsc,max_delays_ns,12.5
 hsc,period_ns,12.5
-hsc,power_mw,125.395
-hsc,setup_slack_ns,-0.133843
+hsc,power_mw,127.573
+hsc,setup_slack_ns,-2.14012
 hsc,synth_cells,35467
 hsc,timed_endpoints,25270
-hsc,wire_length_um,2.80528e+06
+hsc,wire_length_um,2.81638e+06

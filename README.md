@@ -14,7 +14,7 @@ The block is **not signed off**. Three full passes stand, all with the same RTL 
 
 * **F1**: commit 020a22d on the first 3,620 x 2,410 um outline. Record: `runs/full-pass-f1.rst`.
 * **F2**: flow of commit cee7986 on the frozen outline, 3,665 x 2,443 um, with the designed clock tree (`runs/tree-f2.rst`), sign-off in two parts without DRC. Record: `runs/full-pass-f2.rst`.
-* **F3**: flow of commit 8c32c26: F2's placement, tree and global route, a new detailed route, and the new repair stage after detailed routing (`make eco`, one round). A whole `signoff run signoff/hsc.toml --record` was started on its routed database and the own checks ran beside it. Every sign-off check but DRC had ended when these records were written, and DRC, with the goals, levels and faults checks and the record that follow it, had not; the F3 figures below are from that run's log. Record: `runs/full-pass-f3.rst`; the repair stage's trials are in `runs/repair-stage-trials.rst`.
+* **F3**: flow of commit 8c32c26: F2's placement, tree and global route, a new detailed route, and the new repair stage after detailed routing (`make eco`, one round). One whole `signoff run signoff/hsc.toml -j 13 --record` ran on its routed database (SIGNOFF FAIL: slack and routing failed, clocks and electrical open, 25 checks passed, DRC and LVS among them), and the own checks ran beside it. Record: `runs/full-pass-f3.rst`; the repair stage's trials are in `runs/repair-stage-trials.rst`.
 
 The SRAMs have a typical-only Liberty, so every timing figure that crosses a macro is an estimate.
 
@@ -34,8 +34,8 @@ The SRAMs have a typical-only Liberty, so every timing figure that crosses a mac
 | approved cells only | no other cell | pass | pass | pass (synthesized, final netlist, routed database) |
 | hold buffers | under 8% of cell area | 7.13% (6,995) | 0.84% (768) | 0.96% (897) |
 | static IR drop | within 3% per rail | 0.46% VDD, 0.47% VSS | 0.50% each rail | 0.51% VDD, 0.51% VSS (9.2 mV) |
-| power | reported | 123.6 mW | 125 mW (line run activity) | 128 mW (line run activity; SRAMs an estimate) |
-| DRC and LVS | clean | clean, clean | DRC not run; LVS clean | DRC still running when these records were written (not recorded); LVS clean (11 of 11) |
+| power | reported | 123.6 mW | 125 mW (line run activity) | 127.6 mW (line run activity; SRAMs an estimate) |
+| DRC and LVS | clean | clean, clean | DRC not run; LVS clean | DRC clean (3 of 3; density not checked); LVS clean (11 of 11) |
 | scan | eight chains | 7 x 779-780 + 76, shift simulation passes | 7 x 791-792 + 76, shift simulation passes | 7 x 791-792 + 76 (5,618 flops), shift simulation passes |
 | four-state reset | no unknown control output after reset | pass | pass | pass |
 
@@ -53,12 +53,11 @@ Open, by class (rows in `signoff/pending`):
 * **Clock slew.** 92 register clock pins over 150 ps at tt, worst 324.6 ps, behind register buffers whose registers spread over 250 to 590 um. A split of those nets after routing shifted whole units (hold -0.935 ns on F2's database) and was taken out; the tree's leaf clustering must bound them.
 * **Placement.** The lanes still gather in the west half of the lane channel (picture). An exclusive lane fence about the channel's centre (L1) made the wire 4.3 times longer and was stopped (`runs/lane-fence-trial.rst`).
 * **Clock tree depth.** About 6 ns at ss, against the 3 ns that the review expected (specification, Clock tree).
-* **DRC of F3.** Not ended at the landing (F1 was DRC clean; F2 was not checked).
 * **Release.** `signoff run --release` was not run, since items are open.
 
 The locked planned size (`cells = 76000`) is a ceiling by intent, twice the requirements' estimate. Its former project row in `signoff/pending` is removed; the count against about 38,000 cells stays a figure of this README (35,467 synthesized cells).
 
-The routed picture above and every F3 figure come from the build of commit 8c32c26. `runs/signoff.csv` still holds F2's record, since F3's sign-off run had not written its own.
+The routed picture above and every F3 figure come from the build of commit 8c32c26; the sign-off figures are in `runs/signoff.csv` (F3's record). The routing row was stale and `output_setup` was not yet listed when the run started, so those two checks read FAIL rather than OPEN; `signoff/pending` now lists F3's open items.
 
 ## Use
 
