@@ -2,8 +2,9 @@
 # A stage of its own on the detailed route's database (5_2_drt.odb): it extracts each flow corner, repairs
 # clock-pin slew, slew and capacitance, setup and hold on those parasitics, legalizes only the new and
 # changed cells, routes again the nets whose pins changed, repairs antennas and writes 5_2_eco.odb. Further
-# rounds (ECO_ROUNDS, 1 unless set) repeat while they gain; the first round's route alone takes about an hour
-# at eight threads, since it starts from the guides.
+# rounds (ECO_ROUNDS, at most 3 unless set) repeat on the new extraction while they gain and something is
+# left; the first round's route alone takes about an hour at eight threads, since it starts from the guides,
+# and each later one about ten minutes plus its antenna rounds.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_drt.odb 5_1_grt.sdc
 set_dont_use $::env(DONT_USE_CELLS)
@@ -12,7 +13,7 @@ source $::env(HSC_ROOT)/flow/flow.sdc
 set_propagated_clock [all_clocks]
 source $::env(HSC_ROOT)/flow/conb_padding.tcl
 set block [ord::get_db_block]
-set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
 set work $::env(RESULTS_DIR)/eco
 file mkdir $work
 
@@ -54,6 +55,11 @@ proc extract_corners {tag} {
     read_spef -corner $corner $spef
   }
   file delete $odb
+  # read_spef gives the timer its parasitics but leaves the resizer without a source for the nets that it
+  # changes or makes, which it then times on the wire-load model (EST-0027): in run F3 the stage's
+  # repair_design put a clkbuf_1 on 370 fF of wire that way (6.8 ns of slew, -2.1 ns of setup). Those nets
+  # are estimated from their placement instead, while every other net keeps its extracted parasitics.
+  est::set_parasitics_src placement
 }
 
 proc summary {tag} {
@@ -180,6 +186,80 @@ proc upsize_register_buffers {block} {
   utl::info FLW 63 "$count register clock buffers upsized to clkbuf_16."
 }
 
+# The remaining clock pins over the limit (run F3: 92 pins at tt, up to 325 ps) sit on two kinds of net: the
+# top tree's nets, whose clkbuf_16 drives up to 440 fF of wire and leaf buffers, so that every gate on them
+# sees its slow edge, and register buffers whose registers lie up to 590 um apart. Each register or gate
+# clock pin over 135 ps at the typical corner (the corner of the specification's 150 ps limit) gets a buffer
+# near it: the net's pins over the mark are grouped by place (at most 12 pins within 100 um) and each group
+# gets a clock buffer at its centre, fed from the same net. Its pins come one stage later, by the
+# buffer's delay less what the sharper edge gains, and the setup and hold repairs that follow take that up.
+proc typical_slew {pin} {
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set slew [$vertex slew_scenes_string $edge [sta::find_scenes typ] max 0 4]
+      if {![string is double -strict $slew]} {
+        error "no typical slew at [get_full_name $pin]: '$slew'"
+      }
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
+proc repair_clock_pin_slew {block mark} {
+  sta::worst_slack_cmd max
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[typical_slew $pin] <= $mark} {
+      continue
+    }
+    set net [get_full_name [get_nets -of_objects $pin]]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    dict lappend nets $net [list $pin [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+  set buffers 0
+  set pins 0
+  dict for {net members} $nets {
+    set members [lsort -real -index 1 $members]
+    while {[llength $members] > 0} {
+      lassign [lindex $members 0] seed sx sy
+      set near {}
+      foreach member $members {
+        lassign $member pin x y
+        lappend near [list [expr {abs($x - $sx) + abs($y - $sy)}] $member]
+      }
+      set group {}
+      set rest {}
+      foreach item [lsort -real -index 0 $near] {
+        lassign $item distance member
+        if {$distance <= 100.0 && [llength $group] < 12} {
+          lappend group $member
+        } else {
+          lappend rest $member
+        }
+      }
+      set members [lsort -real -index 1 $rest]
+      set loads {}
+      set cx 0.0
+      set cy 0.0
+      foreach member $group {
+        lassign $member pin x y
+        lappend loads $pin
+        set cx [expr {$cx + $x / [llength $group]}]
+        set cy [expr {$cy + $y / [llength $group]}]
+      }
+      set cell [expr {[llength $loads] > 4 ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_8"}]
+      insert_buffer -buffer_cell $cell -load_pins $loads -location [list $cx $cy] \
+        -buffer_name clock_pin_slew -net_name clock_pin_slew_net
+      incr buffers
+      incr pins [llength $loads]
+    }
+  }
+  utl::info FLW 65 "[dict size $nets] clock nets: $pins clock pins over [expr {$mark * 1000}] ps at tt get $buffers buffers."
+}
+
 # DETAILED ROUTE
 set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
   -verbose 1]
@@ -194,8 +274,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {$round == 1} {
     upsize_register_buffers $block
   }
-  # Slew and capacitance with a tenth of margin, then setup, then hold at every flow corner.
-  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  repair_clock_pin_slew $block 0.135
+  # Slew and capacitance, then setup, then hold at every flow corner. The nets that repair_design changes
+  # are timed on placement estimates, which read the routed wire short: with a margin of 10% the trial on
+  # run F3's database left 136 of 370 slew misses, with 40% (20% for capacitance) 4 (trial E3).
+  repair_design -slew_margin 40 -cap_margin 20 -verbose
   repair_timing -setup -setup_margin 0.05 -verbose
   repair_timing -hold -hold_margin 0.05 -verbose
   legalize_changes $block $masters
