@@ -37,3 +37,28 @@ Trials
 The router cannot take up a routed database that it reads afresh, in this OpenROAD version. The repair stage therefore routes every net again once, from the guides, and only its later routes in the same session are incremental.
 
 The clock-net split moved the arrival of whole units: after E2c's first round, hold on scan inputs of the residual store's write registers, whose gated leaf net had been split, read -0.935 ns, against -0.059 ns before. The likely cause is the copies' input wire, up to a few hundred micrometres, on a net that a clkbuf_2 of the balancing or a leaf buffer drives; this was not confirmed by a path report. The split was taken out, the register buffers stay clkbuf_16, and clock-pin slew on the spread nets stays open. The stage then runs one round by default, since its first route starts from the guides and takes about an hour at eight threads; more rounds are set with ECO_ROUNDS.
+
+Trial E3: the stage's repairs on run F3's repaired database
+-----------------------------------------------------------
+
+Run F3 left setup -2.140 ns, ``dl_data[10]`` -0.828 ns, 371 slew and 10 capacitance misses at ss, and 92 clock pins over 150 ps at tt. Both setup misses ran through a clkbuf_1 (``wire20926``, ``wire20931``) that the stage's ``repair_design`` had put on 235 to 374 fF of wire. The stage's log gave the cause: ``[WARNING EST-0027] no estimated parasitics. Using wire load models.`` before each repair. ``read_spef`` gives the timer its parasitics but sets no source for the resizer, so every net that a repair changes or makes is timed on the wire-load model, which reads almost no wire.
+
+E3 read F3's ``5_2_eco.odb`` in a scratch build folder (five threads), extracted the three corners as the stage does, and ran the repairs without a route (probe scripts, not committed). The flow's own timing before: setup -4.558 ns, hold -0.010 ns, 370 slew and 10 capacitance misses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - change
+     - result
+   * - E3a
+     - ``est::set_parasitics_src global_routing`` after ``read_spef``
+     - ``repair_design`` stopped at once: ``RSZ-0074 Failed to build tree from global routes for pin '_24096_/Y' ... found route to 1 pins, expected 2``; the guides stored in the database no longer match every net after the antenna rounds
+   * - E3b
+     - ``est::set_parasitics_src placement``, margins as in F3 (10%)
+     - no EST-0027; ``repair_design`` found 172 slew and 7 capacitance violations and left 136 slew and 1 capacitance misses; setup -4.558 -> -0.097 ns (the flow's worst paths ran through the same clkbuf_1), +0.097 ns after ``repair_timing``; hold +0.050 ns after 21 buffers
+   * - E3c
+     - as E3b, then a buffer for each group of clock pins over 135 ps at tt (at most 12 pins within 100 um, fed from the same net); ``repair_design`` with 40% slew and 20% capacitance margin, twice
+     - clock pins over 150 ps at tt 113 -> 0 (24 nets, 217 pins over 135 ps, 53 buffers; worst 133.5 ps, 130.1 ps after the later repairs); hold -0.010 -> -0.123 ns from the new stage; ``repair_design`` 2,104 slew and 23 capacitance violations with the margins, 1,787 cells resized and 309 buffers, then 4 slew and 0 capacitance misses (the second pass changed one cell); setup +0.256 ns; hold +0.050 ns after 125 buffers
+
+The remaining misses of E3b were on nets that ``repair_design`` judged by their placement estimate, which reads the routed wire short (bank inputs ``din0`` at 1.1 to 1.4 ns, for example); a margin of 40% covers it. The clock-pin buffers add one stage to the pins they serve, less what the sharper edge gains (hold moved by 0.11 ns at worst, which the hold repair took up). The stage now takes all three changes and runs up to three rounds while they gain (run F4).
