@@ -116,8 +116,8 @@ proc destroy_changed_wires {block before} {
 # the point after the turn carries a wire extension it stops on a non-orthogonal segment (DRT-1010, 1,799 nets
 # in run F2's database), and its own check of that database, unchanged, found over 30,000 shorts, spacing and
 # minimum-area markers that the sign-off check of the same database does not see (600 minimum-area markers
-# only). The stage's first detailed route therefore starts from the guides alone: every net loses its wires
-# and keeps its guides. Later routes of the same session keep the router's own state.
+# only). The stage's first detailed route therefore starts afresh: every net loses its wires and takes a new
+# global route. Later routes of the same session keep the router's own state.
 proc destroy_all_wires {block} {
   set destroyed 0
   foreach net [$block getNets] {
@@ -130,7 +130,7 @@ proc destroy_all_wires {block} {
       incr destroyed
     }
   }
-  utl::info FLW 70 "$destroyed nets lose their wires and are routed again from their guides."
+  utl::info FLW 70 "$destroyed nets lose their wires and are routed again."
 }
 
 # LEGALIZATION
@@ -270,7 +270,9 @@ set previous [summary "routed"]
 for {set round 1} {$round <= $rounds} {incr round} {
   set signatures [net_signatures $block]
   set masters [cell_masters $block]
-  global_route -start_incremental
+  if {$round > 1} {
+    global_route -start_incremental
+  }
   if {$round == 1} {
     upsize_register_buffers $block
   }
@@ -282,11 +284,19 @@ for {set round 1} {$round <= $rounds} {incr round} {
   repair_timing -setup -setup_margin 0.05 -verbose
   repair_timing -hold -hold_margin 0.05 -verbose
   legalize_changes $block $masters
-  set destroyed [destroy_changed_wires $block $signatures]
-  utl::info FLW 61 "Round $round: $destroyed nets to route again."
-  global_route -end_incremental
   if {$round == 1} {
+    # The first round routes every net again (see destroy_all_wires), so it takes a new global route with
+    # the settings of the global-route step, once the wires are gone (the global router skips a net that
+    # has wires). The incremental global route of run F4's first attempt, with 6,102 changed nets, was
+    # still in its maze rounds after 55 minutes on one thread, against the overflow that the global-route
+    # step keeps at the top bank row's write pins; the whole route took 2 minutes on F3's repaired
+    # database (overflow 153).
     destroy_all_wires $block
+    global_route -congestion_iterations 10 -allow_congestion -verbose
+  } else {
+    set destroyed [destroy_changed_wires $block $signatures]
+    utl::info FLW 61 "Round $round: $destroyed nets to route again."
+    global_route -end_incremental
   }
   detailed_route {*}$drt_args
 
