@@ -2,8 +2,8 @@
 # A stage of its own on the detailed route's database (5_2_drt.odb): it extracts each flow corner, repairs
 # clock-pin slew, slew and capacitance, setup and hold on those parasitics, legalizes only the new and
 # changed cells, routes again the nets whose pins changed, repairs antennas and writes 5_2_eco.odb. Further
-# rounds (ECO_ROUNDS, at most 3 unless set) repeat on the new extraction while they gain and something is
-# left; the first round's route alone takes about an hour at eight threads, since it starts from the guides,
+# rounds (ECO_ROUNDS, two in all unless set) repeat on the new extraction while they gain and something is
+# left; the first round's route alone takes about an hour at eight threads, since it routes every net,
 # and each later one about ten minutes plus its antenna rounds.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_drt.odb 5_1_grt.sdc
@@ -13,7 +13,7 @@ source $::env(HSC_ROOT)/flow/flow.sdc
 set_propagated_clock [all_clocks]
 source $::env(HSC_ROOT)/flow/conb_padding.tcl
 set block [ord::get_db_block]
-set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
 set work $::env(RESULTS_DIR)/eco
 file mkdir $work
 
