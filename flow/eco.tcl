@@ -308,6 +308,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   extract_corners round$round
   set current [summary "round $round"]
+  # Each round's database stays beside the stage's result, so that a later round that stops or runs too
+  # long leaves a routed one to go on from.
+  write_db $::env(RESULTS_DIR)/5_2_eco_round$round.odb
   lassign $previous setup hold slews caps
   lassign $current new_setup new_hold new_slews new_caps
   if {$new_slews == 0 && $new_caps == 0 && $new_setup >= 0 && $new_hold >= 0} {
