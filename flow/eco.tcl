@@ -2,7 +2,7 @@
 # A stage of its own on the detailed route's database (5_2_drt.odb): it extracts each flow corner, repairs
 # clock-pin slew, slew and capacitance, setup and hold on those parasitics, legalizes only the new and
 # changed cells, routes again the nets whose pins changed, repairs antennas and writes 5_2_eco.odb. Further
-# rounds (ECO_ROUNDS, two in all unless set) repeat on the new extraction while they gain and something is
+# rounds (ECO_ROUNDS, one unless set) repeat on the new extraction while they gain and something is
 # left; the first round's route alone takes about an hour at eight threads, since it routes every net,
 # and each later one about ten minutes plus its antenna rounds.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -13,7 +13,7 @@ source $::env(HSC_ROOT)/flow/flow.sdc
 set_propagated_clock [all_clocks]
 source $::env(HSC_ROOT)/flow/conb_padding.tcl
 set block [ord::get_db_block]
-set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
 set work $::env(RESULTS_DIR)/eco
 file mkdir $work
 
@@ -300,9 +300,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   detailed_route {*}$drt_args
 
-  # Diodes for what the route leaves, then the wires they change.
+  # Diodes for what the route leaves, then the wires they change. repair_antennas sets the global router's
+  # congestion allowance from its own flag, and without it the guides of the nets it reroutes are marked
+  # congested wherever the global route keeps overflow, which stops the detailed router (DRT-0352, run F4's
+  # second attempt, after the first round's new global route).
   for {set antenna_round 0} {$antenna_round < 3 && [check_antennas]} {incr antenna_round} {
-    repair_antennas
+    repair_antennas -allow_congestion
     detailed_route {*}$drt_args
   }
 
