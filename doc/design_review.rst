@@ -91,7 +91,7 @@ The plan was reviewed against the requirements before any design work, by workin
    * - R16
      - Registers behind the new register buffers (clkbuf_8) saw up to 310 ps of clock slew at tt, on 334 pins, against 150 ps.
      - serious
-     - The repair stage after detailed routing makes every register buffer clkbuf_16. Nets spread over more than 150 um stay open: a split of them after routing shifted whole units (specification, Clock tree).
+     - The repair stage after detailed routing makes every register buffer clkbuf_16, and gives each group of register or gate clock pins over 135 ps at tt a clock buffer below its net (specification, Clock tree). A split of the spread nets with copies of their buffer shifted whole units and was taken out.
      - ``make clock-report`` and the sign-off ``clocks`` check on the routed database.
    * - R17
      - A copy of a clock gate takes its enable from the original's net, up to a tile away, and its own clock arrives before its registers, so the enable's setup shrinks and a late copy could take a hold miss.

@@ -10,7 +10,7 @@ Clocks and resets
 * ``clk`` must be the clock of the frame-buffer controller's fetch channel and of the downlink packetizer, because both ports are synchronous to it with no crossing inside the block.
 * ``pclk`` may be any clock up to 50 MHz with no phase relation to ``clk``.
 * ``rst_n`` must also reset the frame-buffer controller's fetch channel and the downlink packetizer. A core reset abandons the block under way, so the controller must drop the beats that it still owes and the packetizer must drop its open packet. Otherwise the beats still owed would be taken as the start of the next block.
-* Clock latency inside the block, from the clock pin to the registers, as the timing models of run F3 give it (``min_clock_tree_path`` to ``max_clock_tree_path``): ``clk`` 5.13 to 6.26 ns at ss_100C_1v60, 2.89 to 3.48 ns at tt_025C_1v80 and 1.90 to 2.28 ns at ff_n40C_1v95; ``pclk`` 1.43 to 1.70, 0.77 to 0.92 and 0.52 to 0.62 ns. The chip's clock tree must balance its own registers that talk to the block against these figures; the port budgets count from the mean arrival at the port registers.
+* Clock latency inside the block, from the clock pin to the registers, as the timing models of run F4 give it (``min_clock_tree_path`` to ``max_clock_tree_path``, rising edge): ``clk`` 5.16 to 6.49 ns at ss_100C_1v60, 2.88 to 3.63 ns at tt_025C_1v80 and 1.89 to 2.36 ns at ff_n40C_1v95; ``pclk`` 1.41 to 1.69, 0.77 to 0.92 and 0.51 to 0.61 ns. The upper ends rose from run F3's (6.26, 3.48 and 2.28 ns for ``clk``) with the clock buffers that the repair stage puts ahead of clock pins over 135 ps of slew. The chip's clock tree must balance its own registers that talk to the block against these figures; the port budgets count from the mean arrival at the port registers.
 * ``presetn`` may be asserted alone. It returns the registers to their reset values and clears ENABLE, so the block under way finishes and no new block starts until software writes ENABLE again.
 
 Ports
@@ -209,4 +209,4 @@ Check
 
 ``make test-handoff`` runs the check on ``build/handoff`` and then on six broken copies, each of which must fail on its own item. A case copies the good views and changes one with a sed script from ``tests/cases/handoff/`` (a pin moved to met4, the outline polygon removed, the arcs of ``dl_valid`` removed from the slow model, a buffer turned into a delay cell, a sourced file in the ``func`` SDC) or removes one (the typical SPEF). The slow model without arcs also fails the joint read of the three models, because their arcs no longer agree.
 
-The views of run F3 were made from its routed database (``make handoff``, commit 8c32c26), and ``make check-handoff`` passes on them: three SPEF files of 50,531 routed signal nets each, three timing models with arcs or constraints on 194 ports, the abstract with 227 pins, both netlists on the approved list. On a routed database the power netlist also holds the filler cells (fill_1, fill_4, fill_8), which have a LEF and no Liberty cell like the tap cell, so the check allows their warning when OpenROAD reads it. F3 is not signed off, so these views carry its open items (README).
+The views of run F4 were made from its routed database (``make handoff``, flow of commit 7dfc763), and ``make check-handoff`` passes on them: three SPEF files of 50,993 routed signal nets each, three timing models with arcs or constraints on 194 ports, the abstract with 227 pins, both netlists on the approved list. On a routed database the power netlist also holds the filler cells (fill_1, fill_4, fill_8), which have a LEF and no Liberty cell like the tap cell, so the check allows their warning when OpenROAD reads it. F4 is not signed off, so these views carry its open items (README). ``make test-handoff`` passes on them too (the good views pass and each of the six broken copies fails on its own item).

@@ -715,7 +715,7 @@ The latest branch sets the target and every other branch is delayed to it, so th
 
 After the tree the constraints are read again, so that the port budgets count from the mean arrival at the port registers. Setup is repaired at ss and hold at ss, tt and ff with plain buffers only.
 
-Clock slew. A register buffer drives the registers of its unit wherever they lie, and in run F2 26 such nets, spread over 250 to 590 um, gave 397 register clock pins up to 465 ps of slew at tt. The repair stage after detailed routing makes every register buffer clkbuf_16. Splitting the spread nets, with a copy of the buffer for each group of pins within 100 um on the same input net, was tried on F2's database and taken out again: after its route, hold on scan inputs fell to -0.935 ns (from -0.059 ns). The likely cause, not yet confirmed by a path report, is the copies' input wire, often driven by a clkbuf_2 of the balancing, which delays whole units. Leaf nets of a bounded spread need the tree's leaf clustering, before the balancing.
+Clock slew. A register buffer drives the registers of its unit wherever they lie, and in run F2 26 such nets, spread over 250 to 590 um, gave 397 register clock pins up to 465 ps of slew at tt. The repair stage after detailed routing makes every register buffer clkbuf_16, which left 92 pins over the limit in run F3, on two kinds of net: the top tree's nets, whose clkbuf_16 drives up to 440 fF of wire and leaf buffers so that every clock gate on them sees its slow edge, and register buffers whose registers lie far apart. Splitting the spread nets with copies of their buffer on the same input net was tried on F2's database and taken out again: after its route, hold on scan inputs fell to -0.935 ns (from -0.059 ns), most likely from the copies' input wire, which delays whole units. The repair stage instead gives every register or gate clock pin over 135 ps at tt a buffer below its net: the pins over that mark are grouped by place (at most 12 within 100 um) and each group gets a clkbuf_8 (up to four pins) or clkbuf_16 at its centre, fed from the same net. Only those pins come one stage later, less what the sharper edge gains, and the setup and hold repairs that follow in the same round take that up (trial E3: 113 pins over 150 ps to none, hold moved by 0.11 ns at worst). A tree whose leaf clustering bounds the spread would make these buffers unnecessary.
 
 Power grid
 ----------

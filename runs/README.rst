@@ -270,5 +270,38 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 in mode
      - 35,467 synthesized, 46,043 in the final netlist
      - 470,452 routed
      - full-pass-f3.rst
+   * - E3
+     - 25f3172
+     - the repair stage's repairs without a route, on F3's repaired database (probes E3a to E3c)
+     - +0.256 (flow SDC), see record
+     -
+     - +0.050
+     -
+     -
+     -
+     -
+     - repair-stage-trials.rst
+   * - F4a, F4b
+     - 25f3172
+     - repair stage on F3's detailed route, stopped: an incremental global route of 6,102 nets still in its maze rounds after 55 min (F4a); DRT-0352 after the first antenna round (F4b)
+     - not reached
+     -
+     -
+     - 171 at the stage's new global route (F4b)
+     -
+     -
+     -
+     - full-pass-f4.rst
+   * - F4
+     - 25f3172
+     - GDS and the whole sign-off, after the changed repair stage (flow 7dfc763)
+     - -0.232 (ss)
+     - -0.232
+     - -0.153 (tt)
+     - 171 at the stage's new global route, kept
+     - routing and DRC clean
+     - 35,467 synthesized, 46,505 in the final netlist
+     - 484,731 routed
+     - full-pass-f4.rst
 
 Synthesized counts include the ten macros. P2 was run with its own build folder on the recipe of S2 before the multiplier was rebalanced.

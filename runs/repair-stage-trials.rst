@@ -62,3 +62,8 @@ E3 read F3's ``5_2_eco.odb`` in a scratch build folder (five threads), extracted
      - clock pins over 150 ps at tt 113 -> 0 (24 nets, 217 pins over 135 ps, 53 buffers; worst 133.5 ps, 130.1 ps after the later repairs); hold -0.010 -> -0.123 ns from the new stage; ``repair_design`` 2,104 slew and 23 capacitance violations with the margins, 1,787 cells resized and 309 buffers, then 4 slew and 0 capacitance misses (the second pass changed one cell); setup +0.256 ns; hold +0.050 ns after 125 buffers
 
 The remaining misses of E3b were on nets that ``repair_design`` judged by their placement estimate, which reads the routed wire short (bank inputs ``din0`` at 1.1 to 1.4 ns, for example); a margin of 40% covers it. The clock-pin buffers add one stage to the pins they serve, less what the sharper edge gains (hold moved by 0.11 ns at worst, which the hold repair took up). The stage now takes all three changes and runs up to three rounds while they gain (run F4).
+
+Probe E4: an incremental route on F4's repaired database, read afresh
+---------------------------------------------------------------------
+
+F2's routed database could not be routed incrementally after it was read again (E2a, E2b). E4 read run F4's ``5_2_eco.odb`` in a scratch build folder at two threads, started an incremental global route with the congestion allowance set, took the wires off 20 signal nets of the lanes, ended the incremental global route and ran ``detailed_route`` (probe script, not committed). Pin access took 16 min 35 s at two threads; the route found 11 violations after its first iteration and none after its second (about 5 minutes each), with no DRT-1010 and a total wire length of 2,843,995 um. The repair stage's own routes leave a database that the router takes up again, so a further round may run in a session of its own and route only what it changes. Whether every database that the stage writes reads back so is not shown by one probe.

@@ -2,7 +2,7 @@
 
 Burdock-HSC is the hyperspectral block compressor of a small-satellite pushbroom imager. It takes blocks of 64 pixels by 64 bands of 12-bit samples from the frame-buffer controller, extracts up to 16 pixels by an orthogonal-projection transform, and sends the centroid, the selected pixels' spectra and the projection coefficients as Golomb-Rice codes to the downlink packetizer. It is one flat block, `hsc`, on sky130hd at 80 MHz, with ten SRAM macros in an L-shaped outline and only the approved cell list.
 
-![Routed layout of run F3: macros grey, cells blue, met1 to met4 in light colours, the notch hatched](runs/route.png)
+![Routed layout of run F4: macros grey, cells blue, met1 to met4 in light colours, the notch hatched](runs/route.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, the plan review is `doc/design_review.rst` and the integration notes are `doc/integration.rst`.
 
@@ -10,54 +10,58 @@ The specification is `doc/specification.rst`, the ports and registers are in `do
 
 RTL was frozen at commit 020a22d. One change followed, with its reason from run F1 (commit 25f3172): the residual store's write-address registers became one copy for each bank, since one register drove the crossbars of all eight banks and held F1's worst setup path. The bench (16 of 16), mutants (26 of 30, 16 of 20 in control) and coverage (99.3% of lines, 99.0% of branches) pass on it.
 
-The block is **not signed off**. Three full passes stand, all with the same RTL since F2:
+The block is **not signed off**, and release 1.0 is not made: `signoff run --release` has not been run on a database that could pass it. Four full passes stand, all with the same RTL since F2:
 
 * **F1**: commit 020a22d on the first 3,620 x 2,410 um outline. Record: `runs/full-pass-f1.rst`.
-* **F2**: flow of commit cee7986 on the frozen outline, 3,665 x 2,443 um, with the designed clock tree (`runs/tree-f2.rst`), sign-off in two parts without DRC. Record: `runs/full-pass-f2.rst`.
-* **F3**: flow of commit 8c32c26: F2's placement, tree and global route, a new detailed route, and the new repair stage after detailed routing (`make eco`, one round). One whole `signoff run signoff/hsc.toml -j 13 --record` ran on its routed database (SIGNOFF FAIL: slack and routing failed, clocks and electrical open, 25 checks passed, DRC and LVS among them), and the own checks ran beside it. Record: `runs/full-pass-f3.rst`; the repair stage's trials are in `runs/repair-stage-trials.rst`.
+* **F2**: flow of commit cee7986 on the frozen outline, 3,665 x 2,443 um, with the designed clock tree (`runs/tree-f2.rst`). Record: `runs/full-pass-f2.rst`.
+* **F3**: flow of commit 8c32c26: F2's placement, tree and global route, a new detailed route, and the repair stage after detailed routing (`make eco`, one round). Record: `runs/full-pass-f3.rst`.
+* **F4**: flow of commit 7dfc763: F3's detailed route, then the repair stage as changed after trial E3 (`runs/repair-stage-trials.rst`): the resizer times the nets it makes on placement estimates instead of the wire-load model, 40% slew margin, a clock buffer for each group of clock pins over 135 ps at tt, and a new global and detailed route of every net. One whole `signoff run signoff/hsc.toml -j 12 --record` ran on its routed database (SIGNOFF FAIL: 25 checks passed, DRC and LVS among them; antenna and slack failed, electrical open; clocks failed only on its stale pending row), with the own checks beside it. Record: `runs/full-pass-f4.rst`.
 
 The SRAMs have a typical-only Liberty, so every timing figure that crosses a macro is an estimate.
 
-| target | specification | F1 | F2 | F3 |
+| target | specification | F1 | F3 | F4 |
 |---|---|---|---|---|
 | throughput, 12-pixel block | at most 31,250 cycles | 26,836 cycles | 26,836 cycles (RTL) | 26,836 cycles (RTL) |
-| full-rate line, 16 blocks | at most 500,000 cycles | not run | 429,525 cycles (RTL) | 429,525 cycles (RTL); the line run passes on the final netlist in gate-level simulation (gatesim 24 of 24) |
-| core clock, setup | 12.5 ns at ss_100C_1v60 | -2.129 ns at ss | -0.134 ns at ss (13 endpoints) | -2.140 ns at ss on 3 endpoints (the reset synchronizer into two copies of a clock gate, behind a 6.8 ns slew) and -0.828 ns on one output, `dl_data[10]` |
-| hold | 50 ps uncertainty, every corner | -0.122 ns worst (tt) | -0.067 ns at tt, 3 to 26 endpoints | -0.010 ns at ff on one endpoint; ss and tt pass |
-| clock tree | port registers within 0.5 ns of their mean; clock pin slew 150 ps at tt | 1.552 ns; 1,131 ps on 146 pins | port registers pass (0.351 ns); 464.8 ps on 397 pins | port registers pass; 324.6 ps on 92 pins |
-| slew, capacitance | Liberty and 1 ns | 2,389 slew and 30 capacitance misses at ss | 1,917 slew (worst 2.297 ns) and 86 capacitance misses at ss | 371 slew (worst 6.804 ns, on two diodes) and 10 capacitance misses at ss; 61 and 4 at tt |
-| antennas | no violation | one net | none | none |
-| size | about 38,000 cells | 35,236 synthesized, 59,145 routed | 35,467 synthesized, 45,891 in the final netlist | 35,467 synthesized, 46,043 in the final netlist |
-| utilization over the L | 46% | 47.2% (old outline) | 45.5% | 45.7% |
+| full-rate line, 16 blocks | at most 500,000 cycles | not run | 429,525 cycles (RTL); passes on the final netlist (gatesim 24 of 24) | 429,525 cycles (RTL); passes on the final netlist (gatesim 24 of 24) |
+| core clock, setup | 12.5 ns at ss_100C_1v60 | -2.129 ns at ss | -2.140 ns on 3 endpoints; `dl_data[10]` -0.828 ns | -0.232 ns on 1 endpoint (a lane's multiplier input); every output passes |
+| hold | 50 ps uncertainty, every corner | -0.122 ns worst (tt) | -0.010 ns at ff on one endpoint | -0.153 ns at tt, -0.134 ns at ff on 6 endpoints, -0.045 ns at ss on one (the quantizer's sum registers, scan inputs) |
+| clock tree | port registers within 0.5 ns of their mean; clock pin slew 150 ps at tt | 1.552 ns; 1,131 ps on 146 pins | port registers pass; 324.6 ps on 92 pins | port registers pass at every corner (0.399 ns at ss); clock-pin slew 139.6 ps at tt, no pin over 150 ps |
+| slew, capacitance | Liberty and 1 ns | 2,389 slew and 30 capacitance misses at ss | 371 slew (worst 6.804 ns) and 10 capacitance misses at ss | 116 slew at ss (worst 1.759 ns), 7 at tt, none at ff; 1 capacitance miss (the spectrum SRAM's `dout0[0]`, 50.7 fF against 27.6 fF) |
+| antennas | no violation | one net | none | 2 nets on met4 at bank 0's `din0[15]` and `din0[16]` (ratio 11,489 against 9,610) |
+| size | about 38,000 cells | 35,236 synthesized, 59,145 routed | 35,467 synthesized, 46,043 in the final netlist | 35,467 synthesized, 46,505 in the final netlist |
+| utilization over the L | 46% | 47.2% (old outline) | 45.7% | 45.9% |
 | die | at most 8,953,600 um2 (locked goal) | 8,724,200 um2 | 8,953,595 um2 | 8,953,595 um2 |
-| routing | met1 to met4, no violation | no marker, open or short | 600 Min_Area markers on met3 and one on met1 (patches dropped by the old hook) | no marker, open or short |
+| routing | met1 to met4, no violation | no marker, open or short | no marker, open or short | no marker, open or short |
 | approved cells only | no other cell | pass | pass | pass (synthesized, final netlist, routed database) |
-| hold buffers | under 8% of cell area | 7.13% (6,995) | 0.84% (768) | 0.96% (897) |
-| static IR drop | within 3% per rail | 0.46% VDD, 0.47% VSS | 0.50% each rail | 0.51% VDD, 0.51% VSS (9.2 mV) |
-| power | reported | 123.6 mW | 125 mW (line run activity) | 127.6 mW (line run activity; SRAMs an estimate) |
-| DRC and LVS | clean | clean, clean | DRC not run; LVS clean | DRC clean (3 of 3; density not checked); LVS clean (11 of 11) |
+| hold buffers | under 8% of cell area | 7.13% (6,995) | 0.96% (897) | 1.06% (1,024) |
+| static IR drop | within 3% per rail | 0.46% VDD, 0.47% VSS | 0.51% each rail | 0.52% on the worse rail (9.3 mV) |
+| power | reported | 123.6 mW | 127.6 mW (line run activity; SRAMs an estimate) | 128.6 mW (line run activity; SRAMs an estimate) |
+| DRC and LVS | clean | clean, clean | DRC clean (3 of 3; density not checked); LVS clean (11 of 11) | DRC clean (3 of 3; density not checked; SRAMs black boxes); LVS clean (11 of 11) |
 | scan | eight chains | 7 x 779-780 + 76, shift simulation passes | 7 x 791-792 + 76, shift simulation passes | 7 x 791-792 + 76 (5,618 flops), shift simulation passes |
 | four-state reset | no unknown control output after reset | pass | pass | pass |
 
-Flow times of F3 on eight threads: detailed route with its antenna rounds 1 h 40 min (the same counts as F2: 878, 142, 32, 4 and 1 nets), repair stage 1 h 38 min (every net routed again from its guides in 54 min, antenna rounds 139, 14 and 1 nets), filler, finishing and GDS 6 min. Synthesis to global route were F2's (3, 27, 9 and 11 min).
+F2's figures are in `runs/full-pass-f2.rst` and `runs/signoff.csv`'s history; `runs/signoff.csv` now holds F4's record.
 
-What the repair stage closed and what it broke:
+Flow times of F4 on eight threads: repair stage 1 h 25 min (every net routed again from a new global route: 2 min of global route, 36 min of detailed route after 4 min of pin access, antenna rounds 333, 30 and 3 nets), filler, finishing and GDS 5 min. Synthesis to detailed route were F2's and F3's (3, 27, 9, 11 and 100 min). Two earlier attempts of F4 stopped in the stage (records in `runs/full-pass-f4.rst`): an incremental global route of 6,102 changed nets that was still in its maze rounds after 55 minutes, and a detailed route that `repair_antennas` had left with guides marked congested (DRT-0352).
 
-* **Closed or cut.** Routing markers (the router's hook that dropped the patches is gone), slew misses at ss from 1,917 to 371 and capacitance misses from 86 to 10, clock-pin slew from 397 pins to 92 (register buffers clkbuf_16), hold at ss and tt, and the 13 setup endpoints in the lanes.
-* **Broke.** Its repair_design buffers new nets on wire-load estimates, since a session that reads SPEF has no parasitics for nets it creates (EST-0027). One such buffer, `wire20926`, drives the enable net of the residual store's tag gates over a long route; the antenna rounds that follow put diodes on it, and its slew of 6.8 ns at ss makes the worst setup path (-2.140 ns) and the worst slew. The output `dl_data[10]` lost 0.83 ns in the new route; its cause was not analysed.
+What F4's repair stage closed and what it left:
 
-Open, by class (rows in `signoff/pending`):
+* **Closed or cut.** The clkbuf_1 buffers of F3's stage are gone, and with them F3's -2.140 ns and `dl_data[10]`; setup misses by 0.232 ns on one endpoint. Slew misses at ss fell from 371 to 116 (worst 1.759 ns, from 6.804 ns), capacitance misses from 10 to 1.
+* **Left.** The round judged its repairs on F3's wires and then routed every net from a new global route, so clock and data wires all changed after the repairs: hold, repaired to +0.050 ns on the old wires, came out at -0.153 ns, most slew misses sit on nets that took diodes after the repairs, and the antenna rounds stopped after three with two nets left. A second round in the same session starts from its own extraction and routes only what it changes; it is one setting away (`ECO_ROUNDS=2`, about 40 minutes more) and has not run.
 
-* **Timing.** The three gate-enable endpoints and `dl_data[10]` above, and one hold endpoint at ff (-0.010 ns). Next: the repair stage's buffering on global-route estimates of its new nets, a repair_design after its antenna rounds, and a second round (`ECO_ROUNDS=2`), which costs about half an hour more.
-* **Electrical.** 371 slew and 10 capacitance misses at ss, most on that net and on diodes of the stage's antenna rounds. Same next step.
-* **Clock slew.** 92 register clock pins over 150 ps at tt, worst 324.6 ps, behind register buffers whose registers spread over 250 to 590 um. A split of those nets after routing shifted whole units (hold -0.935 ns on F2's database) and was taken out; the tree's leaf clustering must bound them.
-* **Placement.** The lanes still gather in the west half of the lane channel (picture). An exclusive lane fence about the channel's centre (L1) made the wire 4.3 times longer and was stopped (`runs/lane-fence-trial.rst`).
+Open, by class (rows in `signoff/pending`, renewed from F4):
+
+* **Timing.** Setup -0.232 ns on one endpoint; hold -0.153 ns at tt on 6 endpoints. Next: the stage's second round.
+* **Electrical.** 116 slew misses at ss and 7 at tt, one capacitance miss at an SRAM output. Next: the second round, whose repair_design runs on the routed wires.
+* **Antennas.** Two bank-input nets on met4. Next: the second round's antenna rounds, or more rounds than three.
 * **Clock tree depth.** About 6 ns at ss, against the 3 ns that the review expected (specification, Clock tree).
-* **Release.** `signoff run --release` was not run, since items are open.
+* **Placement.** The lanes still gather in the west half of the lane channel (picture). An exclusive lane fence about the channel's centre (L1) made the wire 4.3 times longer and was stopped (`runs/lane-fence-trial.rst`).
+* **CI time.** CI took 31 minutes (1,887 s) at the last landing, against an aim of 20. The function checks take 10 min 43 s on six cores (measured on their own); the flow to placement is the long pole, with 21 minutes of global placement at eight threads. Not shortened.
+* **Release.** `signoff run --release` was tried once with `--record` and refused (a release run may not write the record); it was not run alone, since items are open.
 
 The locked planned size (`cells = 76000`) is a ceiling by intent, twice the requirements' estimate. Its former project row in `signoff/pending` is removed; the count against about 38,000 cells stays a figure of this README (35,467 synthesized cells).
 
-The routed picture above and every F3 figure come from the build of commit 8c32c26; the sign-off figures are in `runs/signoff.csv` (F3's record). The routing row was stale and `output_setup` was not yet listed when the run started, so those two checks read FAIL rather than OPEN; `signoff/pending` now lists F3's open items.
+The routed picture above and every F4 figure come from the build of commit 7dfc763; the sign-off figures are in `runs/signoff.csv` (F4's record).
 
 ## Use
 
