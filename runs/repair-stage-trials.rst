@@ -67,3 +67,8 @@ Probe E4: an incremental route on F4's repaired database, read afresh
 ---------------------------------------------------------------------
 
 F2's routed database could not be routed incrementally after it was read again (E2a, E2b). E4 read run F4's ``5_2_eco.odb`` in a scratch build folder at two threads, started an incremental global route with the congestion allowance set, took the wires off 20 signal nets of the lanes, ended the incremental global route and ran ``detailed_route`` (probe script, not committed). Pin access took 16 min 35 s at two threads; the route found 11 violations after its first iteration and none after its second (about 5 minutes each), with no DRT-1010 and a total wire length of 2,843,995 um. The repair stage's own routes leave a database that the router takes up again, so a further round may run in a session of its own and route only what it changes. Whether every database that the stage writes reads back so is not shown by one probe.
+
+Trial E5: the stage's second round on F4's database, in a session of its own
+----------------------------------------------------------------------------
+
+E5 ran ``flow/eco.tcl`` of commit 7dfc763 from its second round (incremental global route with the congestion allowance set, no upsizing of register buffers) on F4's ``5_2_eco.odb``, in a scratch build folder at eight threads, while F4's sign-off ran (trial script, not committed; 44 minutes from 04:39). The flow's own timing on its extraction of F4's database: setup -0.704 ns (TNS -10.151 ns, which counts the paths from the free ``test_mode`` into the clock-gate copies), hold -0.155 ns, 116 slew and 1 capacitance misses. The round: 2 clock-pin buffers for 7 pins on 2 nets; ``repair_design`` on 683 slew and 12 capacitance violations with its margins (456 cells resized, 84 buffers in 257 nets); setup on 27 endpoints (8 cells resized); 30 hold buffers; 1,332 nets routed again incrementally (13 minutes of detailed routing); antenna rounds 45 and 4 nets (188 and 14 diodes), none left. After it: setup -0.295 ns (TNS -4.049 ns, flow SDC), hold +0.032 ns, 52 slew and 1 capacitance misses, no antenna violation. No sign-off ran on its database. It shows that a second round on the routed wires closes hold and the antennas and cuts the slew misses by half; the stage takes it as ``ECO_ROUNDS=2`` in one session, or as a round in a session of its own now that probe E4 showed the database reads back.
