@@ -122,4 +122,4 @@ By class, against F3 and F1
      - 0.96%
      - 1.06%
 
-The stage's first round judged its repairs on F3's wires, and every wire changed after them (see Stages). The setup, slew, capacitance and clock classes gained; hold and antennas lost. The probe E4 (``repair-stage-trials.rst``) showed that the router takes up the stage's database again and routes incrementally, so the next round may run on F4's database in a session of its own: trial E5 (``repair-stage-trials.rst``) ran the stage's second round so on F4's database in a scratch folder at the end of this pass: hold +0.032 ns, no antenna violation, 52 slew and 1 capacitance misses and setup -0.295 ns on the flow's SDC, after 44 minutes; no sign-off ran on it.
+The stage's first round judged its repairs on F3's wires, and every wire changed after them (see Stages). The setup, slew, capacitance and clock classes gained; hold and antennas lost. The probe E4 (``repair-stage-trials.rst``) showed that the router takes up the stage's database again and routes incrementally, so the next round may run on F4's database in a session of its own: trial E5 (``repair-stage-trials.rst``) ran the stage's second round so on F4's database in a scratch folder at the end of this pass: hold +0.032 ns, no antenna violation, 52 slew and 1 capacitance misses and setup -0.295 ns on the flow's SDC, after 40 minutes; no sign-off ran on it.

@@ -71,4 +71,4 @@ F2's routed database could not be routed incrementally after it was read again (
 Trial E5: the stage's second round on F4's database, in a session of its own
 ----------------------------------------------------------------------------
 
-E5 ran ``flow/eco.tcl`` of commit 7dfc763 from its second round (incremental global route with the congestion allowance set, no upsizing of register buffers) on F4's ``5_2_eco.odb``, in a scratch build folder at eight threads, while F4's sign-off ran (trial script, not committed; 44 minutes from 04:39). The flow's own timing on its extraction of F4's database: setup -0.704 ns (TNS -10.151 ns, which counts the paths from the free ``test_mode`` into the clock-gate copies), hold -0.155 ns, 116 slew and 1 capacitance misses. The round: 2 clock-pin buffers for 7 pins on 2 nets; ``repair_design`` on 683 slew and 12 capacitance violations with its margins (456 cells resized, 84 buffers in 257 nets); setup on 27 endpoints (8 cells resized); 30 hold buffers; 1,332 nets routed again incrementally (13 minutes of detailed routing); antenna rounds 45 and 4 nets (188 and 14 diodes), none left. After it: setup -0.295 ns (TNS -4.049 ns, flow SDC), hold +0.032 ns, 52 slew and 1 capacitance misses, no antenna violation. No sign-off ran on its database. It shows that a second round on the routed wires closes hold and the antennas and cuts the slew misses by half; the stage takes it as ``ECO_ROUNDS=2`` in one session, or as a round in a session of its own now that probe E4 showed the database reads back.
+E5 ran ``flow/eco.tcl`` of commit 7dfc763 from its second round (incremental global route with the congestion allowance set, no upsizing of register buffers) on F4's ``5_2_eco.odb``, in a scratch build folder at eight threads, while F4's sign-off ran (trial script, not committed; 40 minutes, 04:39 to 05:18). The flow's own timing on its extraction of F4's database: setup -0.704 ns (TNS -10.151 ns, which counts the paths from the free ``test_mode`` into the clock-gate copies), hold -0.155 ns, 116 slew and 1 capacitance misses. The round: 2 clock-pin buffers for 7 pins on 2 nets; ``repair_design`` on 683 slew and 12 capacitance violations with its margins (456 cells resized, 84 buffers in 257 nets); setup on 27 endpoints (8 cells resized); 30 hold buffers; 1,332 nets routed again incrementally (13 minutes of detailed routing); antenna rounds 45 and 4 nets (188 and 14 diodes), none left. After it: setup -0.295 ns (TNS -4.049 ns, flow SDC), hold +0.032 ns, 52 slew and 1 capacitance misses, no antenna violation. No sign-off ran on its database. It shows that a second round on the routed wires closes hold and the antennas and cuts the slew misses by half; the stage takes it as ``ECO_ROUNDS=2`` in one session, or as a round in a session of its own now that probe E4 showed the database reads back.

@@ -47,7 +47,7 @@ Flow times of F4 on eight threads: repair stage 1 h 25 min (every net routed aga
 What F4's repair stage closed and what it left:
 
 * **Closed or cut.** The clkbuf_1 buffers of F3's stage are gone, and with them F3's -2.140 ns and `dl_data[10]`; setup misses by 0.232 ns on one endpoint. Slew misses at ss fell from 371 to 116 (worst 1.759 ns, from 6.804 ns), capacitance misses from 10 to 1.
-* **Left.** The round judged its repairs on F3's wires and then routed every net from a new global route, so clock and data wires all changed after the repairs: hold, repaired to +0.050 ns on the old wires, came out at -0.153 ns, most slew misses sit on nets that took diodes after the repairs, and the antenna rounds stopped after three with two nets left. A second round in the same session starts from its own extraction and routes only what it changes; it is one setting away (`ECO_ROUNDS=2`, about 40 minutes more) and has not run in the flow. Trial E5 ran that round on F4's database in a session of its own (44 minutes): the flow's own timing then read hold +0.032 ns, no antenna violation, 52 slew and 1 capacitance misses and setup -0.295 ns on the flow's SDC; no sign-off ran on it (`runs/repair-stage-trials.rst`).
+* **Left.** The round judged its repairs on F3's wires and then routed every net from a new global route, so clock and data wires all changed after the repairs: hold, repaired to +0.050 ns on the old wires, came out at -0.153 ns, most slew misses sit on nets that took diodes after the repairs, and the antenna rounds stopped after three with two nets left. A second round in the same session starts from its own extraction and routes only what it changes; it is one setting away (`ECO_ROUNDS=2`, about 40 minutes more) and has not run in the flow. Trial E5 ran that round on F4's database in a session of its own (40 minutes): the flow's own timing then read hold +0.032 ns, no antenna violation, 52 slew and 1 capacitance misses and setup -0.295 ns on the flow's SDC; no sign-off ran on it (`runs/repair-stage-trials.rst`).
 
 Open, by class (rows in `signoff/pending`, renewed from F4):
 
