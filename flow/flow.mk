@@ -21,8 +21,9 @@ LEGAL_INPUTS = $(FLOW_STAMPS)/place flow/conb_padding.tcl
 CTS_INPUTS = $(FLOW_STAMPS)/legal flow/config_cts.mk flow/cts_pre.tcl flow/cts_post.tcl
 GRT_INPUTS = $(FLOW_STAMPS)/cts flow/config_route.mk flow/global_route.tcl flow/route_pre.tcl flow/route_post.tcl
 ROUTE_INPUTS = $(FLOW_STAMPS)/grt
-ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.tcl flow/extract.tcl flow/conb_padding.tcl
-FINISH_INPUTS = $(FLOW_STAMPS)/eco
+ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.tcl flow/eco_procs.tcl flow/extract.tcl flow/conb_padding.tcl
+ECO_ROUNDS_INPUTS = $(FLOW_STAMPS)/eco flow/eco_rounds.tcl flow/eco_procs.tcl flow/extract.tcl flow/conb_padding.tcl
+FINISH_INPUTS = $(FLOW_STAMPS)/eco_rounds
 # EXTRACTION RULES
 # OpenRCX rules from the PDK, with the same RC corner at each library corner as in sign-off. The hand-off views and
 # the repair after detailed routing (whose flow corners are slow, typ and fast) read them.
@@ -44,7 +45,7 @@ define staged
 	fi
 endef
 
-.PHONY: cells views synth floorplan place legal cts grt route eco finish congestion check-cells check-floorplan \
+.PHONY: cells views synth floorplan place legal cts grt route eco eco-rounds finish congestion check-cells check-floorplan \
 	check-cells-routed check-floorplan-routed test-cells test-floorplan flow-report clock-report distance-report \
 	route-picture
 
@@ -75,19 +76,26 @@ grt: cts
 		&& $(ORFS) RUN_SCRIPT=$(abspath flow/global_route.tcl) RUN_LOG_NAME_STEM=5_1_grt run \
 		&& test -f $(FLOW_RESULTS)/5_1_grt.odb,$(GRT_INPUTS))
 
-# The detailed route's database is kept as 5_2_drt.odb, which the repair stage reads; the repaired one
-# becomes 5_2_route.odb, where the flow's filler step takes it up.
+# The detailed route's database is kept as 5_2_drt.odb, which the repair stage's first round reads
+# (5_2_eco.odb); its later rounds read that one, and their result becomes 5_2_route.odb, where the flow's
+# filler step takes it up.
 route: grt
 	$(call staged,route,$(ORFS) do-5_2_route && cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_drt.odb,$(ROUTE_INPUTS))
 
+HSC_RCX_CORNERS = HSC_RCX_RULES="slow $(RCX_ss_100C_1v60) typ $(RCX_tt_025C_1v80) fast $(RCX_ff_n40C_1v95)"
+
 eco: route
 	$(call staged,eco,rm -f $(FLOW_RESULTS)/5_2_eco.odb \
-		&& HSC_RCX_RULES="slow $(RCX_ss_100C_1v60) typ $(RCX_tt_025C_1v80) fast $(RCX_ff_n40C_1v95)" \
-			$(ORFS) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_2_eco run \
-		&& cp $(FLOW_RESULTS)/5_2_eco.odb $(FLOW_RESULTS)/5_2_route.odb \
-		&& $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc,$(ECO_INPUTS))
+		&& $(HSC_RCX_CORNERS) $(ORFS) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_2_eco run \
+		&& test -f $(FLOW_RESULTS)/5_2_eco.odb,$(ECO_INPUTS))
 
-finish: eco
+eco-rounds: eco
+	$(call staged,eco_rounds,rm -f $(FLOW_RESULTS)/5_2_eco_rounds.odb \
+		&& $(HSC_RCX_CORNERS) $(ORFS) RUN_SCRIPT=$(abspath flow/eco_rounds.tcl) RUN_LOG_NAME_STEM=5_2_eco_rounds run \
+		&& cp $(FLOW_RESULTS)/5_2_eco_rounds.odb $(FLOW_RESULTS)/5_2_route.odb \
+		&& $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc,$(ECO_ROUNDS_INPUTS))
+
+finish: eco-rounds
 	$(call staged,finish,$(ORFS) do-finish do-gds,$(FINISH_INPUTS))
 
 check-cells: legal

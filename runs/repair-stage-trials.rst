@@ -72,3 +72,14 @@ Trial E5: the stage's second round on F4's database, in a session of its own
 ----------------------------------------------------------------------------
 
 E5 ran ``flow/eco.tcl`` of commit 7dfc763 from its second round (incremental global route with the congestion allowance set, no upsizing of register buffers) on F4's ``5_2_eco.odb``, in a scratch build folder at eight threads, while F4's sign-off ran (trial script, not committed; 40 minutes, 04:39 to 05:18). The flow's own timing on its extraction of F4's database: setup -0.704 ns (TNS -10.151 ns, which counts the paths from the free ``test_mode`` into the clock-gate copies), hold -0.155 ns, 116 slew and 1 capacitance misses. The round: 2 clock-pin buffers for 7 pins on 2 nets; ``repair_design`` on 683 slew and 12 capacitance violations with its margins (456 cells resized, 84 buffers in 257 nets); setup on 27 endpoints (8 cells resized); 30 hold buffers; 1,332 nets routed again incrementally (13 minutes of detailed routing); antenna rounds 45 and 4 nets (188 and 14 diodes), none left. After it: setup -0.295 ns (TNS -4.049 ns, flow SDC), hold +0.032 ns, 52 slew and 1 capacitance misses, no antenna violation. No sign-off ran on its database. It shows that a second round on the routed wires closes hold and the antennas and cuts the slew misses by half; the stage takes it as ``ECO_ROUNDS=2`` in one session, or as a round in a session of its own now that probe E4 showed the database reads back.
+
+Trials E6 and E7: the later rounds as a stage of their own, and slew that the resizer cannot see
+-----------------------------------------------------------------------------------------------
+
+The repair stage became two flow stages: ``make eco`` runs the first round on the detailed route's database (``flow/eco.tcl``, writes ``5_2_eco.odb``), and ``make eco-rounds`` runs the later rounds in a session of their own on that database (``flow/eco_rounds.tcl``, rounds 2 and 3 unless ``ECO_LAST_ROUND`` says otherwise), with the procedures that both share in ``flow/eco_procs.tcl``. Each round now also buffers a macro output that is over its capacitance limit after ``repair_design``, at the pin.
+
+E6 ran ``flow/eco_rounds.tcl`` (before the slew buffers below) on run F4's ``5_2_eco.odb`` in a scratch build folder at six threads, 61 minutes (05:59 to 07:00). Before: setup -0.704 ns (flow SDC), hold -0.155 ns, 116 slew and 1 capacitance misses, 2 antenna nets. The round: 2 clock-pin buffers for 7 pins; ``repair_design`` on 683 slew and 12 capacitance violations with its margins (456 cells resized, 84 buffers in 257 nets); the spectrum SRAM's ``dout0[0]`` behind a buffer; setup on 27 endpoints (8 cells resized); 30 hold buffers; 1,333 nets routed again; antenna rounds 44, 4 and 1 nets (188, 18 and 4 diodes). After: setup -0.274 ns (TNS -3.340 ns), hold +0.028 ns, 52 slew and no capacitance miss, no antenna violation. Its third round was stopped, since the slew misses it left sit on nets that a round leaves as they are.
+
+Why: a probe on E5's database (probe script, not committed) listed the nets over the slew limit. The worst five are each driven by a clkbuf_16 that placement's repair put at the north edge of bank 5 (y 1,318 to 1,331 um), with their one or two loads at its south edge (y 796 to 851 um). Every SRAM blocks met1 to met4, so the routed net goes round the macro: ``net13576`` carries 442 fF and 2.86 kOhm at ss (1.5 ns of slew). ``repair_design`` sees the miss on the extracted parasitics but plans its buffers on a Steiner estimate that runs straight across the macro, so it inserts nothing; a later round does not help either, since the net does not change. Two more nets cross bank 4 and bank 5 northward, one has its loads at an SRAM input, and the rest are short nets of a weak driver.
+
+The later rounds therefore give each net still over the limit after the round's repairs a buffer (buf_8) half-way between the driver and the centre of its loads; where that point lies on a macro that holds none of the net's pins it moves 20 um clear of the macro's side that the route can pass, and the buffer takes the loads on the macro's far side. E7 ran that round on E6's database (six threads, 29 minutes, 07:01 to 07:30), in a version that still chose the buffer's loads by distance alone and still counted the SRAM whose input pin a net ends on as in the way: ``repair_design`` 276 slew and 11 capacitance violations (71 resized, 14 buffers in 216 nets), 2 setup endpoints, 7 hold buffers; 11 nets still over the limit, 9 buffers (two skipped, one of them ``net13618``, whose loads lay nearer its driver than the buffer by the straight measure, and the SRAM input ``u_bank_0.wdata0[22]``); no hold miss after them; 208 nets routed again, one antenna round of 2 nets (4 diodes). After: setup -0.021 ns (TNS -0.046 ns, flow SDC), hold +0.032 ns, 4 slew misses on the two skipped nets (1.42 ns and 1.21 ns), no capacitance miss and no antenna violation. The script then stopped on its last line: the session reads its script as it runs, and the script had been edited during the run (to the rule above); the round's database had been written. The flow's stage has the corrected rule. No sign-off ran on E6's or E7's database.
