@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it. Each finding below has its failing case, the fix that the specification now carries, and the test or run that covers it. R11 to R14 come from a second review of the plan and the specification, made in the same way. R15 to R22 come from a review of the clock tree and floorplan of the frozen outline, made on the specification and the change before the long routing run.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. Each finding below has its failing case, the fix that the specification now carries, and the test or run that covers it. R11 to R14 come from a second review of the plan and the specification, made in the same way. R15 to R22 come from a review of the clock tree and floorplan of the frozen outline, made on the specification and the change before the long routing run. R23 and R24 come from probes of run F4's routed database, which listed the nets over the slew and capacitance limits with their drivers, loads and parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -123,3 +123,13 @@ The plan was reviewed against the requirements before any design work, by workin
      - minor
      - The budget is now given per part of the longest branch from the measured run, with the resulting insertion at each corner.
      - ``make clock-report`` at each corner.
+   * - R23
+     - Every SRAM blocks met1 to met4, and the resizer plans its buffers on straight estimates, so a net whose driver and loads lie on opposite sides of a macro routes round it unbuffered: in run F4, clkbuf_16 drivers at the north edge of bank 5 reached their loads at its south edge over 442 fF and 2.86 kOhm (1.5 ns of slew at ss), which ``repair_design`` on the extracted parasitics left as they were.
+     - serious
+     - The repair stage's later rounds give each net still over the slew limit after their repairs a buffer half-way along it, moved clear of the side of the macro that the route passes, driving the loads beyond the macro (specification, Macros). Placement's own repair does not see the macros, so the nets are found only after the route.
+     - The sign-off ``electrical`` check on the final database; trials E6 and E7 (``runs/repair-stage-trials.rst``).
+   * - R24
+     - An SRAM output drives its routed net unbuffered, and ``repair_design`` does not buffer a net that a macro drives: the spectrum memory's ``dout0[0]`` carried 50.7 fF against its 27.6 fF limit at ss in run F4.
+     - minor
+     - Each round of the repair stage gives a macro output over its capacitance limit a buffer at the pin, driving every load of the net.
+     - The sign-off ``electrical`` check on the final database.

@@ -653,6 +653,7 @@ The channels follow from the data flow:
 * Bank rows keep 80 um gaps, under soft placement blockages, so that the mouths of the channels stay open for routing. The closest SRAMs are 80 um apart, against the 60 um that sky130 SRAMs need.
 * The west corridor (x below 560 um) carries the coder's downlink registers to the south edge.
 * A 10 um halo surrounds every macro.
+* Every SRAM blocks met1 to met4, the signal layers, so a net from one side of a macro to the other routes round it, through a gap or past an end of its row. Placement's repair plans buffers on straight estimates and does not see that detour; the repair stage's later rounds buffer each such net that stays over the slew limit half-way along it, 20 um clear of the side of the macro that the route passes (design review R23).
 
 Pins
 ----
