@@ -209,4 +209,4 @@ Check
 
 ``make test-handoff`` runs the check on ``build/handoff`` and then on six broken copies, each of which must fail on its own item. A case copies the good views and changes one with a sed script from ``tests/cases/handoff/`` (a pin moved to met4, the outline polygon removed, the arcs of ``dl_valid`` removed from the slow model, a buffer turned into a delay cell, a sourced file in the ``func`` SDC) or removes one (the typical SPEF). The slow model without arcs also fails the joint read of the three models, because their arcs no longer agree.
 
-The views of run F4 were made from its routed database (``make handoff``, flow of commit 7dfc763), and ``make check-handoff`` passes on them: three SPEF files of 50,993 routed signal nets each, three timing models with arcs or constraints on 194 ports, the abstract with 227 pins, both netlists on the approved list. On a routed database the power netlist also holds the filler cells (fill_1, fill_4, fill_8), which have a LEF and no Liberty cell like the tap cell, so the check allows their warning when OpenROAD reads it. F4 is not signed off, so these views carry its open items (README). ``make test-handoff`` passes on them too (the good views pass and each of the six broken copies fails on its own item).
+The views of run F5, the signed-off run, were made from its routed database (``make handoff``, flow of commit c672641), and ``make check-handoff`` passes on them: three SPEF files of 51,196 routed signal nets each, three timing models with arcs or constraints on 194 ports, the abstract with 227 pins, both netlists on the approved list. On a routed database the power netlist also holds the filler cells (fill_1, fill_4, fill_8), which have a LEF and no Liberty cell like the tap cell, so the check allows their warning when OpenROAD reads it. ``make test-handoff`` passes on them too (the good views pass and each of the six broken copies fails on its own item).

@@ -303,5 +303,38 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 in mode
      - 35,467 synthesized, 46,505 in the final netlist
      - 484,731 routed
      - full-pass-f4.rst
+   * - E6, E7
+     - 25f3172
+     - the repair stage's later rounds on F4's database, one round each, without (E6) and with (E7) buffers for nets that go round a macro
+     - -0.274, then -0.021 (flow SDC)
+     - -3.340, then -0.046
+     - +0.028, then +0.032
+     -
+     - routed, not checked
+     -
+     -
+     - repair-stage-trials.rst
+   * - F5
+     - 25f3172
+     - GDS and the whole sign-off, after the repair stage as two flow stages (flow c672641): SIGNOFF PASS
+     - +0.109 (ss)
+     - 0
+     - +0.023 (ff)
+     - 171 at the first round's global route, kept
+     - routing and DRC clean
+     - 35,467 synthesized, 46,708 in the final netlist
+     - 489,686 routed
+     - full-pass-f5.rst
+   * - F5 release
+     - 25f3172
+     - ``signoff run --release`` on F5's routed database (commit 5c9387a): SIGNOFF PASS, 30 passed, record compared
+     - +0.109 (ss)
+     - 0
+     - +0.023 (ff)
+     -
+     - routing and DRC clean
+     -
+     -
+     - full-pass-f5.rst
 
 Synthesized counts include the ten macros. P2 was run with its own build folder on the recipe of S2 before the multiplier was rebalanced.

@@ -1,5 +1,5 @@
 Repair stage after detailed routing: trials on F2 (E2)
-=====================================================
+======================================================
 
 The repair after detailed routing became a stage of its own, ``flow/eco.tcl`` (``make eco``), between the detailed route and the filler step. It reads the detailed route's database (``5_2_drt.odb``), extracts the three flow corners with the kit's OpenRCX rules in sessions of their own (``flow/extract.tcl``, shared with the hand-off views), repairs on those parasitics and routes again. Each trial below ran it on run F2's routed database (RTL 25f3172) in a build folder of its own, at four or five threads.
 
@@ -74,7 +74,7 @@ Trial E5: the stage's second round on F4's database, in a session of its own
 E5 ran ``flow/eco.tcl`` of commit 7dfc763 from its second round (incremental global route with the congestion allowance set, no upsizing of register buffers) on F4's ``5_2_eco.odb``, in a scratch build folder at eight threads, while F4's sign-off ran (trial script, not committed; 40 minutes, 04:39 to 05:18). The flow's own timing on its extraction of F4's database: setup -0.704 ns (TNS -10.151 ns, which counts the paths from the free ``test_mode`` into the clock-gate copies), hold -0.155 ns, 116 slew and 1 capacitance misses. The round: 2 clock-pin buffers for 7 pins on 2 nets; ``repair_design`` on 683 slew and 12 capacitance violations with its margins (456 cells resized, 84 buffers in 257 nets); setup on 27 endpoints (8 cells resized); 30 hold buffers; 1,332 nets routed again incrementally (13 minutes of detailed routing); antenna rounds 45 and 4 nets (188 and 14 diodes), none left. After it: setup -0.295 ns (TNS -4.049 ns, flow SDC), hold +0.032 ns, 52 slew and 1 capacitance misses, no antenna violation. No sign-off ran on its database. It shows that a second round on the routed wires closes hold and the antennas and cuts the slew misses by half; the stage takes it as ``ECO_ROUNDS=2`` in one session, or as a round in a session of its own now that probe E4 showed the database reads back.
 
 Trials E6 and E7: the later rounds as a stage of their own, and slew that the resizer cannot see
------------------------------------------------------------------------------------------------
+------------------------------------------------------------------------------------------------
 
 The repair stage became two flow stages: ``make eco`` runs the first round on the detailed route's database (``flow/eco.tcl``, writes ``5_2_eco.odb``), and ``make eco-rounds`` runs the later rounds in a session of their own on that database (``flow/eco_rounds.tcl``, rounds 2 and 3 unless ``ECO_LAST_ROUND`` says otherwise), with the procedures that both share in ``flow/eco_procs.tcl``. Each round now also buffers a macro output that is over its capacitance limit after ``repair_design``, at the pin.
 

@@ -2,66 +2,61 @@
 
 Burdock-HSC is the hyperspectral block compressor of a small-satellite pushbroom imager. It takes blocks of 64 pixels by 64 bands of 12-bit samples from the frame-buffer controller, extracts up to 16 pixels by an orthogonal-projection transform, and sends the centroid, the selected pixels' spectra and the projection coefficients as Golomb-Rice codes to the downlink packetizer. It is one flat block, `hsc`, on sky130hd at 80 MHz, with ten SRAM macros in an L-shaped outline and only the approved cell list.
 
-![Routed layout of run F4: macros grey, cells blue, met1 to met4 in light colours, the notch hatched](runs/route.png)
+![Routed layout of run F5: macros grey, cells blue, met1 to met4 in light colours, the notch hatched](runs/route.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, the plan review is `doc/design_review.rst` and the integration notes are `doc/integration.rst`.
 
 ## Status
 
+The block is **signed off**. Run F5 (RTL of commit 25f3172, flow of commit c672641) took `hsc` to GDS on the frozen 3,665 x 2,443 um outline, and `make signoff SIGNOFF_ARGS=--record` at commit eb3dee1 ended `SIGNOFF PASS hsc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with an empty pending list and every own check passing (record: `runs/full-pass-f5.rst`; figures: `runs/signoff.csv`). **Release 1.0** is the commit titled "Release 1.0": `signoff run signoff/hsc.toml --release` on F5's routed database at commit 5c9387a ended `SIGNOFF PASS hsc: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with every recorded figure compared (`runs/full-pass-f5.rst`), and `make handoff` builds its views (`make check-handoff` and `make test-handoff` pass on them).
+
 RTL was frozen at commit 020a22d. One change followed, with its reason from run F1 (commit 25f3172): the residual store's write-address registers became one copy for each bank, since one register drove the crossbars of all eight banks and held F1's worst setup path. The bench (16 of 16), mutants (26 of 30, 16 of 20 in control) and coverage (99.3% of lines, 99.0% of branches) pass on it.
 
-The block is **not signed off**, and release 1.0 is not made: `signoff run --release` has not been run on a database that could pass it. Four full passes stand, all with the same RTL since F2:
+Five full passes stand, all but F1 with the same RTL:
 
-* **F1**: commit 020a22d on the first 3,620 x 2,410 um outline. Record: `runs/full-pass-f1.rst`.
-* **F2**: flow of commit cee7986 on the frozen outline, 3,665 x 2,443 um, with the designed clock tree (`runs/tree-f2.rst`). Record: `runs/full-pass-f2.rst`.
-* **F3**: flow of commit 8c32c26: F2's placement, tree and global route, a new detailed route, and the repair stage after detailed routing (`make eco`, one round). Record: `runs/full-pass-f3.rst`.
-* **F4**: flow of commit 7dfc763: F3's detailed route, then the repair stage as changed after trial E3 (`runs/repair-stage-trials.rst`): the resizer times the nets it makes on placement estimates instead of the wire-load model, 40% slew margin, a clock buffer for each group of clock pins over 135 ps at tt, and a new global and detailed route of every net. One whole `signoff run signoff/hsc.toml -j 12 --record` ran on its routed database (SIGNOFF FAIL: 25 checks passed, DRC and LVS among them; antenna and slack failed, electrical open; clocks failed only on its stale pending row), with the own checks beside it. Record: `runs/full-pass-f4.rst`.
+* **F1**: commit 020a22d on the first 3,620 x 2,410 um outline (`runs/full-pass-f1.rst`).
+* **F2**: flow of commit cee7986 on the frozen outline with the designed clock tree (`runs/tree-f2.rst`, `runs/full-pass-f2.rst`).
+* **F3**: flow of commit 8c32c26: F2's placement, tree and global route, a new detailed route and the first repair stage after detailed routing (`runs/full-pass-f3.rst`).
+* **F4**: flow of commit 7dfc763: F3's detailed route and the repair stage's first round as it stands now (`runs/full-pass-f4.rst`).
+* **F5**: flow of commit c672641: F4's first round again (same result), then the repair stage's later rounds as a stage of their own (`make eco-rounds`): each round repairs on its own extraction and routes only what it changes; a macro output over its capacitance limit gets a buffer at the pin, and a net still over the slew limit because its route goes round an SRAM gets a buffer beside that SRAM (`runs/full-pass-f5.rst`, trials E6 and E7 in `runs/repair-stage-trials.rst`).
 
-The SRAMs have a typical-only Liberty, so every timing figure that crosses a macro is an estimate.
+The SRAMs have a typical-only Liberty, so every timing figure that crosses a macro, and the SRAMs' share of power and IR drop, is an estimate.
 
-| target | specification | F1 | F3 | F4 |
+| target | specification | F1 | F4 | F5 (signed off) |
 |---|---|---|---|---|
-| throughput, 12-pixel block | at most 31,250 cycles | 26,836 cycles | 26,836 cycles (RTL) | 26,836 cycles (RTL) |
-| full-rate line, 16 blocks | at most 500,000 cycles | not run | 429,525 cycles (RTL); passes on the final netlist (gatesim 24 of 24) | 429,525 cycles (RTL); passes on the final netlist (gatesim 24 of 24) |
-| core clock, setup | 12.5 ns at ss_100C_1v60 | -2.129 ns at ss | -2.140 ns on 3 endpoints; `dl_data[10]` -0.828 ns | -0.232 ns on 1 endpoint (a lane's multiplier input); every output passes |
-| hold | 50 ps uncertainty, every corner | -0.122 ns worst (tt) | -0.010 ns at ff on one endpoint | -0.153 ns at tt, -0.134 ns at ff on 6 endpoints, -0.045 ns at ss on one (the quantizer's sum registers, scan inputs) |
-| clock tree | port registers within 0.5 ns of their mean; clock pin slew 150 ps at tt | 1.552 ns; 1,131 ps on 146 pins | port registers pass; 324.6 ps on 92 pins | port registers pass at every corner (0.399 ns at ss); clock-pin slew 139.6 ps at tt, no pin over 150 ps |
-| slew, capacitance | Liberty and 1 ns | 2,389 slew and 30 capacitance misses at ss | 371 slew (worst 6.804 ns) and 10 capacitance misses at ss | 116 slew at ss (worst 1.759 ns), 7 at tt, none at ff; 1 capacitance miss (the spectrum SRAM's `dout0[0]`, 50.7 fF against 27.6 fF) |
-| antennas | no violation | one net | none | 2 nets on met4 at bank 0's `din0[15]` and `din0[16]` (ratio 11,489 against 9,610) |
-| size | about 38,000 cells | 35,236 synthesized, 59,145 routed | 35,467 synthesized, 46,043 in the final netlist | 35,467 synthesized, 46,505 in the final netlist |
-| utilization over the L | 46% | 47.2% (old outline) | 45.7% | 45.9% |
+| throughput, 12-pixel block | at most 31,250 cycles | 26,836 cycles | 26,836 cycles (RTL) | 26,836 cycles on the RTL and on the final netlist |
+| full-rate line, 16 blocks | at most 500,000 cycles | not run | 429,525 cycles (RTL) | 429,525 cycles on the RTL and on the final netlist (gate-level line run, four seeds) |
+| core clock, setup | 12.5 ns at ss_100C_1v60 | -2.129 ns at ss | -0.232 ns on 1 endpoint | +0.109 ns at ss; outputs +2.274 ns |
+| hold | 50 ps uncertainty, every corner | -0.122 ns worst (tt) | -0.153 ns at tt on 6 endpoints | +0.023 ns at ff, +0.067 ns at tt, +0.146 ns at ss |
+| clock tree | port registers within 0.5 ns of their mean; clock-pin slew 150 ps at tt | 1.552 ns; 1,131 ps on 146 pins | 0.399 ns at ss; 139.6 ps | 0.414 ns at ss (0.244 tt, 0.156 ff); 131.1 ps, no pin over 150 ps |
+| slew, capacitance | Liberty and 1 ns | 2,389 slew and 30 capacitance misses at ss | 116 slew misses (worst 1.759 ns), 1 capacitance miss | none; worst slew 0.824 ns, worst capacitance 26.5 fF against 27.56 fF |
+| antennas | no violation | one net | 2 nets | none |
+| size | about 38,000 cells | 35,236 synthesized, 59,145 routed | 35,467 synthesized, 46,505 in the final netlist | 35,467 synthesized (34,605 without buffers and ties), 46,708 in the final netlist |
+| utilization over the L | 46% | 47.2% (old outline) | 45.9% | 45.9% |
 | die | at most 8,953,600 um2 (locked goal) | 8,724,200 um2 | 8,953,595 um2 | 8,953,595 um2 |
-| routing | met1 to met4, no violation | no marker, open or short | no marker, open or short | no marker, open or short |
+| routing | met1 to met4, no violation | no marker, open or short | no marker, open or short | no marker, open or short (51,614 nets) |
 | approved cells only | no other cell | pass | pass | pass (synthesized, final netlist, routed database) |
-| hold buffers | under 8% of cell area | 7.13% (6,995) | 0.96% (897) | 1.06% (1,024) |
-| static IR drop | within 3% per rail | 0.46% VDD, 0.47% VSS | 0.51% each rail | 0.52% on the worse rail (9.3 mV) |
-| power | reported | 123.6 mW | 127.6 mW (line run activity; SRAMs an estimate) | 128.6 mW (line run activity; SRAMs an estimate) |
-| DRC and LVS | clean | clean, clean | DRC clean (3 of 3; density not checked); LVS clean (11 of 11) | DRC clean (3 of 3; density not checked; SRAMs black boxes); LVS clean (11 of 11) |
-| scan | eight chains | 7 x 779-780 + 76, shift simulation passes | 7 x 791-792 + 76, shift simulation passes | 7 x 791-792 + 76 (5,618 flops), shift simulation passes |
+| hold buffers | under 8% of cell area | 7.13% (6,995) | 1.06% (1,024) | 1.14% (1,111) |
+| static IR drop | within 3% per rail | 0.46% VDD, 0.47% VSS | 0.52% | 0.520% VDD, 0.519% VSS (9.36 mV) |
+| power | reported | 123.6 mW | 128.6 mW | 128.9 mW on the line run's activity at tt (SRAMs an estimate) |
+| DRC and LVS | clean | clean, clean | clean (3 of 3), clean (11 of 11) | DRC clean (3 of 3; density not checked; SRAMs black boxes), LVS clean (11 of 11) |
+| scan | eight chains | 7 x 779-780 + 76, shift simulation passes | 7 x 791-792 + 76, passes | 7 x 791-792 + 76 (5,618 flops), shift simulation passes |
 | four-state reset | no unknown control output after reset | pass | pass | pass |
 
-F2's figures are in `runs/full-pass-f2.rst` and `runs/signoff.csv`'s history; `runs/signoff.csv` now holds F4's record.
+F2's and F3's figures are in their records. The F5 column, the picture above and the views of `make handoff` come from the build of commit c672641 (flow) signed off at commit eb3dee1; `runs/signoff.csv` holds F5's record.
 
-Flow times of F4 on eight threads: repair stage 1 h 25 min (every net routed again from a new global route: 2 min of global route, 36 min of detailed route after 4 min of pin access, antenna rounds 333, 30 and 3 nets), filler, finishing and GDS 5 min. Synthesis to detailed route were F2's and F3's (3, 27, 9, 11 and 100 min). Two earlier attempts of F4 stopped in the stage (records in `runs/full-pass-f4.rst`): an incremental global route of 6,102 changed nets that was still in its maze rounds after 55 minutes, and a detailed route that `repair_antennas` had left with guides marked congested (DRT-0352).
+Flow times of F5 on eight threads: repair stage, first round 1 h 26 min (every net routed again: 36 min of detailed routing after 4 min of pin access, three antenna rounds); later rounds 59 min (round 2: 1,338 nets routed again, 34 min; round 3: 198 nets, 25 min); filler, finishing and GDS 6 min. Synthesis to detailed route were kept from F2 and F3 (3, 27, 9, 11 and 100 min). The recorded sign-off run took 55 minutes at 12 jobs (DRC 52 minutes of it).
 
-What F4's repair stage closed and what it left:
+Open, outside the sign-off's checks:
 
-* **Closed or cut.** The clkbuf_1 buffers of F3's stage are gone, and with them F3's -2.140 ns and `dl_data[10]`; setup misses by 0.232 ns on one endpoint. Slew misses at ss fell from 371 to 116 (worst 1.759 ns, from 6.804 ns), capacitance misses from 10 to 1.
-* **Left.** The round judged its repairs on F3's wires and then routed every net from a new global route, so clock and data wires all changed after the repairs: hold, repaired to +0.050 ns on the old wires, came out at -0.153 ns, most slew misses sit on nets that took diodes after the repairs, and the antenna rounds stopped after three with two nets left. A second round in the same session starts from its own extraction and routes only what it changes; it is one setting away (`ECO_ROUNDS=2`, about 40 minutes more) and has not run in the flow. Trial E5 ran that round on F4's database in a session of its own (40 minutes): the flow's own timing then read hold +0.032 ns, no antenna violation, 52 slew and 1 capacitance misses and setup -0.295 ns on the flow's SDC; no sign-off ran on it (`runs/repair-stage-trials.rst`).
-
-Open, by class (rows in `signoff/pending`, renewed from F4):
-
-* **Timing.** Setup -0.232 ns on one endpoint; hold -0.153 ns at tt on 6 endpoints. Next: the stage's second round.
-* **Electrical.** 116 slew misses at ss and 7 at tt, one capacitance miss at an SRAM output. Next: the second round, whose repair_design runs on the routed wires.
-* **Antennas.** Two bank-input nets on met4. Next: the second round's antenna rounds, or more rounds than three.
-* **Clock tree depth.** About 6 ns at ss, against the 3 ns that the review expected (specification, Clock tree).
+* **Clock tree depth.** About 6 ns at ss (``clk`` 5.17 to 6.50 ns in F5's timing model), against the 3 ns that the review expected (specification, Clock tree). Port skew and clock-pin slew pass, but the depth costs setup margin through the derates.
 * **Placement.** The lanes still gather in the west half of the lane channel (picture). An exclusive lane fence about the channel's centre (L1) made the wire 4.3 times longer and was stopped (`runs/lane-fence-trial.rst`).
-* **CI time.** CI took 31 minutes (1,887 s) at the last landing, against an aim of 20. The function checks take 10 min 43 s on six cores (measured on their own); the flow to placement is the long pole, with 21 minutes of global placement at eight threads. Not shortened.
-* **Release.** `signoff run --release` was tried once with `--record` and refused (a release run may not write the record); it was not run alone, since items are open.
+* **CI time.** CI took 32 minutes (1,927 s) at the last landing, against an aim of 20. The function checks take 10 min 43 s on six cores; the flow to placement is the long pole, with 21 minutes of global placement at eight threads. Not shortened.
+* **Reset during test** (design review R20): mode `shift` holds both resets by case analysis, so a tester that pulses reset while `test_mode` is high relies on an untimed path; a capture mode with a timed synchronizer bypass is not defined.
+* **Surviving mutants**: 4 of 30, of which 4 of 20 in control, listed in `runs/bench-and-mutants.rst`.
+* **Flow timing of the clock-gate enables.** The flow's own SDC leaves `test_mode` and `scan_en` free, and clock-gate enables timed from them miss on it after the repair stage (worst -0.114 ns, total -0.406 ns); the sign-off modes hold both pins by case analysis, and those checks pass.
 
-The locked planned size (`cells = 76000`) is a ceiling by intent, twice the requirements' estimate. Its former project row in `signoff/pending` is removed; the count against about 38,000 cells stays a figure of this README (35,467 synthesized cells).
-
-The routed picture above and every F4 figure come from the build of commit 7dfc763; the sign-off figures are in `runs/signoff.csv` (F4's record).
+The locked planned size (`cells = 76000`) is a ceiling by intent, twice the requirements' estimate; the count against about 38,000 cells stays a figure of this README (35,467 synthesized cells).
 
 ## Use
 
