@@ -179,6 +179,19 @@ proc buffer_routed_slew {block} {
   utl::info FLW 75 "[llength $nets] nets over the slew limit after the repairs; $buffers buffers."
 }
 
+# REPAIR IN A LATER ROUND
+# As the first round's (repair_round in flow/eco_procs.tcl), but setup repair removes no buffer. These rounds
+# repair inside an incremental global route that starts from the routed wires, and a removed buffer makes the
+# global router merge its input and output nets' routes; in F6's second round that merge found no route
+# segment at a pin's position and stopped the stage at its first setup move (GRT-0703).
+proc repair_later_round {block} {
+  repair_clock_pin_slew $block 0.135
+  repair_design -slew_margin 40 -cap_margin 20 -verbose
+  buffer_macro_outputs $block
+  repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -verbose
+  repair_timing -hold -hold_margin 0.05 -verbose
+}
+
 extract_corners round1
 set previous [round_summary "round 1"]
 for {set round 2} {$round <= $last} {incr round} {
@@ -189,7 +202,7 @@ for {set round 2} {$round <= $last} {incr round} {
   # does (see route_round).
   grt::set_allow_congestion 1
   global_route -start_incremental
-  repair_round $block $round
+  repair_later_round $block
   buffer_routed_slew $block
   # The new buffers make their paths faster, so hold is repaired again.
   repair_timing -hold -hold_margin 0.05 -verbose

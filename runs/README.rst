@@ -404,14 +404,25 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 in mode
      - lane-fence-trial.rst
    * - F6
      - 593719a
-     - the SRAM port gates with the gate-balanced tree (flow 503e061): routed with no violation (909 antenna nets left to the repair stage); repair stage started, not finished
+     - the SRAM port gates with the gate-balanced tree (flow 503e061): routed with no violation (909 antenna nets left to the repair stage); first repair round: setup -0.254 ns on one clock-gate enable (flow SDC), hold +0.028 ns, 25 slew misses, 3 antenna nets, 1 h 42 min; later rounds stopped at GRT-0703 on a buffer removal, then ran again without buffer removal; not finished
      - -0.986 (global route, func)
      - -2.638
      - +0.015 (global route, ss)
      - 168 at global route
-     - routing clean, 909 antenna nets
+     - routing clean after round 1, 3 antenna nets
      - 42,675 at global route
      - 427,600 at global route
      - full-pass-f6.rst
+   * - P1
+     - 593719a
+     - ``signoff run --only power`` on F6's first-round database: 97.811 mW (macros 48.24, clock 17.61, sequential 12.06, combinational 19.90; SRAMs an estimate), against 128.85 mW in release 1.0
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - power-p1.rst
 
 Synthesized counts include the ten macros. P2 was run with its own build folder on the recipe of S2 before the multiplier was rebalanced.

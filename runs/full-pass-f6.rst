@@ -97,7 +97,54 @@ The repair stage (``make eco``) started at 20:44. Its first round read the route
     [INFO FLW-0065] 1 clock nets: 1 clock pins over 135.0 ps at tt get 1 buffers.
     [INFO FLW-0070] 47650 nets lose their wires and are routed again.
 
-The setup figure is the flow's SDC, with ``test_mode`` and ``scan_en`` free. The stage had not ended when this record was written, and was stopped with the session, so it runs again from its start.
+The setup figure is the flow's SDC, with ``test_mode`` and ``scan_en`` free. That attempt was stopped with the session. The stage ran again from its start (21:19 to 23:01, 1 h 42 min at twelve threads) and gave the same figures. Its detailed route of every net took 21 min 22 s and ended with no violation; the antenna rounds then took far longer than the route itself:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step of the first round
+     - nets over the antenna rule
+     - diodes
+     - time
+   * - detailed route of all 47,650 nets
+     - 811 after it
+     -
+     - 21 min 22 s
+   * - antenna round 1
+     - 811
+     - 2,862
+     - 31 min 17 s
+   * - antenna round 2
+     - 98
+     - 329
+     - 25 min 2 s
+   * - antenna round 3
+     - 22
+     - 86
+     - 4 min 52 s
+
+In the second antenna round the router's violations stood at 82 through its seventh and eighth iterations (about 5 minutes each, on little more than one core) before its stubborn-tile iteration cleared them. The round ended::
+
+    [INFO FLW-0060] round 1: setup -0.254 ns (TNS -0.254), hold 0.028 ns, 25 slew and 0 capacitance misses
+    [INFO FLW-0068] round 1: 3 nets with antenna violations.
+
+The one setup miss is the enable of bank 6's port-1 clock gate (``u_residual_store.u_bank_6.u_macro1_gate.u_gate/GATE``), checked against the gate's own clock, which reaches it ahead of the registers behind it (required 14.32 ns, arrival 14.58 ns in the stage's end report).
+
+Later rounds
+------------
+
+The later rounds (``make eco-rounds``) stopped at round 2's first setup move::
+
+    Repair move sequence: UnbufferMove SizeUpMove SwapPinsMove BufferMove CloneMove SplitLoadMove
+    0* | ... | -0.253 | ... | u_residual_store.u_bank_6.u_macro1_gate.u_gate/GATE
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+These rounds repair inside an incremental global route that starts from the routed wires. Removing a buffer, the first move tried, makes the global router merge the routes of the buffer's input and output nets, and the router's merge stops where it finds no segment ending at a pin's position. F5's rounds had removed no buffer. The later rounds now repair setup with ``-skip_buffer_removal`` (``repair_later_round`` in ``flow/eco_rounds.tcl``, which leaves the first round's procedure, and so its stamp, as they were). The stage ran again from 23:42: round 2 repaired the miss by upsizing two cells (+0.077 ns, flow SDC), added 18 hold buffers and 3 buffers on nets routed round a macro, and routed 1,247 nets again; their detailed route ended with no violation, and 89 nets over the antenna rule then took 355 diodes and another reroute.
+
+Rebuild from a clean checkout
+-----------------------------
+
+A clean checkout of commit e128d8b, with an empty build folder, ran ``make grt FLOW_CORES=3`` (21:20 to 22:06) beside the repair stage. Its databases equal F6's byte for byte (SHA-1 of ``2_1_floorplan.odb``, ``3_3_place_gp.odb``, ``3_5_place_dp.odb``, ``4_1_cts.odb`` and ``5_1_grt.odb``), so synthesis, placement, the tree and the global route give the same result at three threads as at eight. The rebuild went no further: the detailed route's result depends on its thread count, which is pinned at twelve, and twelve cores were in use by the repair stage.
 
 Stage times
 -----------
