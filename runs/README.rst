@@ -404,7 +404,7 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 in mode
      - lane-fence-trial.rst
    * - F6
      - 593719a
-     - the SRAM port gates with the gate-balanced tree (flow 503e061): routed with no violation (909 antenna nets left to the repair stage); first repair round: setup -0.254 ns on one clock-gate enable (flow SDC), hold +0.028 ns, 25 slew misses, 3 antenna nets, 1 h 42 min; later rounds stopped at GRT-0703 on a buffer removal, then ran again without buffer removal; not finished
+     - the SRAM port gates with the gate-balanced tree (flow 503e061): routed with no violation (909 antenna nets left to the repair stage); first repair round: setup -0.254 ns on one clock-gate enable (flow SDC), hold +0.028 ns, 25 slew misses, 3 antenna nets, 1 h 42 min; later rounds stopped at GRT-0703 on a buffer removal, then ran again without buffer removal: round 2 setup +0.049 ns, hold +0.036 ns, 82 slew misses (the sign-off's electrical check finds the same 82 at ss); round 3 not finished
      - -0.986 (global route, func)
      - -2.638
      - +0.015 (global route, ss)

@@ -141,6 +141,18 @@ The later rounds (``make eco-rounds``) stopped at round 2's first setup move::
 
 These rounds repair inside an incremental global route that starts from the routed wires. Removing a buffer, the first move tried, makes the global router merge the routes of the buffer's input and output nets, and the router's merge stops where it finds no segment ending at a pin's position. F5's rounds had removed no buffer. The later rounds now repair setup with ``-skip_buffer_removal`` (``repair_later_round`` in ``flow/eco_rounds.tcl``, which leaves the first round's procedure, and so its stamp, as they were). The stage ran again from 23:42: round 2 repaired the miss by upsizing two cells (+0.077 ns, flow SDC), added 18 hold buffers and 3 buffers on nets routed round a macro, and routed 1,247 nets again; their detailed route ended with no violation, and 89 nets over the antenna rule then took 355 diodes and another reroute.
 
+Round 2 ended::
+
+    [INFO FLW-0060] round 2: setup 0.049 ns (TNS 0.000), hold 0.036 ns, 82 slew and 0 capacitance misses
+    [INFO FLW-0068] round 2: 0 nets with antenna violations.
+
+Its rerouted nets (long bank-bus nets among them) left more slew misses than round 1 had (82 against 25). Round 3 started at 01:33: ``repair_design`` found 328 slew and 14 capacitance misses at its margins, 9 nets still over the limit took a buffer beside a macro, and 234 nets were routed again (their detailed route ended with no violation; 15 antenna nets then took 46 diodes and another reroute).
+
+Sign-off checks on the repair rounds' databases
+-----------------------------------------------
+
+``signoff run --only slack,clocks,electrical -D layout=5_2_eco -j 3`` on the first round's database passed ``slack`` (setup +0.076 ns, hold +0.036 ns over all modes and corners) and ``clocks``, and failed ``electrical``: 26 pins over the slew limit at ss (worst ``u_residual_store.u_bank_5.u_macro/din0[9]``, 1.831 ns against 1 ns) and one over its capacitance limit at ss and tt (``u_residual_store.u_bank_4.u_macro/dout1[23]``, 28.17 fF against 27.56 fF). The flow had counted 25 slew misses and no capacitance miss on the same database. A session on that database with the flow's slow extraction (``eco/round1_slow.spef``, whose total for the net, 24.654 fF of wire, equals the sign-off's) gave ``sta::max_capacitance_violation_count`` 0 and an empty ``report_check_types -max_capacitance -violators``, while ``report_check_types -max_capacitance -verbose`` showed that very pin as its worst, VIOLATED. The flow's ``buffer_macro_outputs`` reads the violator list, so it cannot see such a pin; this is a weakness of the repair stage, not mended in this run. Round 2's ``repair_design`` (capacitance margin 20%) buffered the net anyway: ``signoff run --only electrical -D layout=5_2_eco_round2`` passed capacitance at every corner and found 82 pins over the slew limit at ss (worst ``u_residual_store.u_bank_5.u_macro/din0[15]``, 2.459 ns), as the flow's own count of 82 did.
+
 Rebuild from a clean checkout
 -----------------------------
 
@@ -170,3 +182,9 @@ Stage times
    * - detailed route, without the route step's antenna rounds
      - 12
      - 27 min
+   * - repair stage, first round (route of every net 21 min, antenna rounds 61 min)
+     - 12
+     - 1 h 42 min
+   * - later rounds: extraction of round 1 and round 2 (1,247 nets routed again, one antenna round of 355 diodes)
+     - 12
+     - 1 h 51 min (23:42 to 01:33)
