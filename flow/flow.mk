@@ -29,7 +29,9 @@ GRT_INPUTS = $(FLOW_STAMPS)/cts flow/config_route.mk flow/global_route.tcl flow/
 ROUTE_INPUTS = $(FLOW_STAMPS)/grt
 ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.tcl flow/eco_procs.tcl flow/extract.tcl flow/conb_padding.tcl
 ECO_ROUNDS_INPUTS = $(FLOW_STAMPS)/eco flow/eco_rounds.tcl flow/eco_procs.tcl flow/extract.tcl flow/conb_padding.tcl
-FINISH_INPUTS = $(FLOW_STAMPS)/eco_rounds
+ECO_FINAL_INPUTS = $(FLOW_STAMPS)/eco_rounds flow/eco_final.tcl flow/eco_rounds.tcl flow/eco_procs.tcl flow/extract.tcl \
+	flow/conb_padding.tcl
+FINISH_INPUTS = $(FLOW_STAMPS)/eco_final
 # EXTRACTION RULES
 # OpenRCX rules from the PDK, with the same RC corner at each library corner as in sign-off. The hand-off views and
 # the repair after detailed routing (whose flow corners are slow, typ and fast) read them.
@@ -51,7 +53,7 @@ define staged
 	fi
 endef
 
-.PHONY: cells views synth floorplan place legal cts grt route eco eco-rounds finish congestion check-cells check-floorplan \
+.PHONY: cells views synth floorplan place legal cts grt route eco eco-rounds eco-final finish congestion check-cells check-floorplan \
 	check-cells-routed check-floorplan-routed test-cells test-floorplan flow-report clock-report power-table \
 	test-power-table distance-report route-picture
 
@@ -83,8 +85,8 @@ grt: cts
 		&& test -f $(FLOW_RESULTS)/5_1_grt.odb,$(GRT_INPUTS))
 
 # The detailed route's database is kept as 5_2_drt.odb, which the repair stage's first round reads
-# (5_2_eco.odb); its later rounds read that one, and their result becomes 5_2_route.odb, where the flow's
-# filler step takes it up.
+# (5_2_eco.odb); its later rounds read that one (5_2_eco_rounds.odb), the final ECO reads theirs, and its
+# result becomes 5_2_route.odb, where the flow's filler step takes it up.
 route: grt
 	$(call staged,route,$(ORFS_ROUTE) do-5_2_route && cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_drt.odb,$(ROUTE_INPUTS))
 
@@ -98,10 +100,15 @@ eco: route
 eco-rounds: eco
 	$(call staged,eco_rounds,rm -f $(FLOW_RESULTS)/5_2_eco_rounds.odb \
 		&& $(HSC_RCX_CORNERS) $(ORFS_ROUTE) RUN_SCRIPT=$(abspath flow/eco_rounds.tcl) RUN_LOG_NAME_STEM=5_2_eco_rounds run \
-		&& cp $(FLOW_RESULTS)/5_2_eco_rounds.odb $(FLOW_RESULTS)/5_2_route.odb \
-		&& $(ORFS_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc,$(ECO_ROUNDS_INPUTS))
+		&& test -f $(FLOW_RESULTS)/5_2_eco_rounds.odb,$(ECO_ROUNDS_INPUTS))
 
-finish: eco-rounds
+eco-final: eco-rounds
+	$(call staged,eco_final,rm -f $(FLOW_RESULTS)/5_2_eco_final.odb \
+		&& $(HSC_RCX_CORNERS) $(ORFS_ROUTE) RUN_SCRIPT=$(abspath flow/eco_final.tcl) RUN_LOG_NAME_STEM=5_2_eco_final run \
+		&& cp $(FLOW_RESULTS)/5_2_eco_final.odb $(FLOW_RESULTS)/5_2_route.odb \
+		&& $(ORFS_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc,$(ECO_FINAL_INPUTS))
+
+finish: eco-final
 	$(call staged,finish,$(ORFS_ROUTE) do-finish do-gds,$(FINISH_INPUTS))
 
 check-cells: legal

@@ -424,5 +424,16 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 in mode
      -
      -
      - power-p1.rst
+   * - E8
+     - 593719a
+     - a final ECO that buffers only what is over a limit, with the later rounds' buffer rule, on F6's round-2 database (three threads, 3 h 5 min): 82 slew misses to 14 on 5 nets, which led to the final stage's own rule
+     - +0.037 (flow SDC)
+     - 0
+     - +0.036
+     -
+     - routed, no antenna net, not checked by the sign-off
+     -
+     -
+     - repair-stage-trials.rst
 
 Synthesized counts include the ten macros. P2 was run with its own build folder on the recipe of S2 before the multiplier was rebalanced.

@@ -83,3 +83,12 @@ E6 ran ``flow/eco_rounds.tcl`` (before the slew buffers below) on run F4's ``5_2
 Why: a probe on E5's database (probe script, not committed) listed the nets over the slew limit. The worst five are each driven by a clkbuf_16 that placement's repair put at the north edge of bank 5 (y 1,318 to 1,331 um), with their one or two loads at its south edge (y 796 to 851 um). Every SRAM blocks met1 to met4, so the routed net goes round the macro: ``net13576`` carries 442 fF and 2.86 kOhm at ss (1.5 ns of slew). ``repair_design`` sees the miss on the extracted parasitics but plans its buffers on a Steiner estimate that runs straight across the macro, so it inserts nothing; a later round does not help either, since the net does not change. Two more nets cross bank 4 and bank 5 northward, one has its loads at an SRAM input, and the rest are short nets of a weak driver.
 
 The later rounds therefore give each net still over the limit after the round's repairs a buffer (buf_8) half-way between the driver and the centre of its loads; where that point lies on a macro that holds none of the net's pins it moves 20 um clear of the macro's side that the route can pass, and the buffer takes the loads on the macro's far side. E7 ran that round on E6's database (six threads, 29 minutes, 07:01 to 07:30), in a version that still chose the buffer's loads by distance alone and still counted the SRAM whose input pin a net ends on as in the way: ``repair_design`` 276 slew and 11 capacitance violations (71 resized, 14 buffers in 216 nets), 2 setup endpoints, 7 hold buffers; 11 nets still over the limit, 9 buffers (two skipped, one of them ``net13618``, whose loads lay nearer its driver than the buffer by the straight measure, and the SRAM input ``u_bank_0.wdata0[22]``); no hold miss after them; 208 nets routed again, one antenna round of 2 nets (4 diodes). After: setup -0.021 ns (TNS -0.046 ns, flow SDC), hold +0.032 ns, 4 slew misses on the two skipped nets (1.42 ns and 1.21 ns), no capacitance miss and no antenna violation. The script then stopped on its last line: the session reads its script as it runs, and the script had been edited during the run (to the rule above); the round's database had been written. The flow's stage has the corrected rule. No sign-off ran on E6's or E7's database.
+
+Trial E8: a final ECO on F6's second round, repairing only what is over a limit
+--------------------------------------------------------------------------------
+
+F6's later rounds changed hundreds of nets each (round 2: 1,247 nets routed again) at the margins of ``repair_design`` and of the setup and hold repairs, and the new routes left misses of their own (round 1: 25 slew misses, round 2: 82). A final stage (``flow/eco_final.tcl``, ``make eco-final``) now follows the later rounds: it extracts the flow corners, buffers only the nets over the slew limit and the macro outputs over their capacitance limit, repairs hold only where it misses, and routes only those nets.
+
+E8 ran the first version of that script, which buffered each net with the later rounds' own rule (``buffer_routed_slew``: half-way to the centre of the loads, a macro that holds one of the net's pins not counted as in the way), on F6's ``5_2_eco_round2.odb`` in a scratch build folder at three threads (03:51 to 06:57, about 3 h 5 min). Before: setup +0.049 ns (flow SDC), hold +0.036 ns, 82 slew and no capacitance misses, no antenna net. The stage: 16 nets over the limit, 16 buffers, no hold repair, 16 nets routed again (22 min 47 s of detailed routing at three threads, no violation left); antenna rounds of 9 nets (45 diodes; their legalization moved 36 cells, and the reroute took 2 h 5 min, most of it in iterations stuck at 71 to 83 violations on one core) and 3 nets (11 diodes, 18 min). After: setup +0.037 ns, hold +0.036 ns, **14 slew misses** on 5 nets, no capacitance miss, no antenna violation.
+
+A probe on its database and extraction (probe script, not committed) showed why the 5 nets stayed over. The worst, ``routed_slew_net19597``, carries 366 fF and 3.26 kOhm at ss to one load, ``u_bank_5.u_macro/din0[15]`` at (1,526, 1,304) um on the north edge of bank 5, which is mirrored so that its pins face north, from a buffer at (1,518, 871) south of it: the net had ten loads beside its driver and one beyond the macro, so the centre of its loads lay by the driver and so did the buffer, and the macro holding the far pin did not count as in the way. The same rule put a buffer of ``net14223`` at (1,548, 969), inside bank 5's outline, which legalization moved to its south edge. The final stage therefore puts its buffer towards the net's farthest load over the limit, counts a macro as in the way whenever the box spanned by the driver and that load overlaps its inside, and stands the buffer 20 um clear of the macro's nearer side, half-way along the crossing. The probe ran that rule on E8's result without a route: all 5 nets found a macro in the way and took a buffer at the west side of bank 5 or of the macro west of it (x 1,263 to 1,303 um). Whether the routed result is clean is shown only by F6's own final stage.

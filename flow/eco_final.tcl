@@ -1,0 +1,212 @@
+# REPAIR AFTER DETAILED ROUTING: FINAL ECO
+# A stage of its own on the later rounds' database (5_2_eco_rounds.odb, flow/eco_rounds.tcl). Each later
+# round repairs at the margins of repair_design (40% slew, 20% capacitance) and setup and hold at 50 ps,
+# changes hundreds of nets and routes them again, and the new routes leave misses of their own (run F6:
+# round 1 left 25 slew misses, round 2 82). This stage repairs only what the flow corners' extraction shows
+# over a limit: a net over the slew limit gets one buffer on the way to its farthest load over the limit
+# (below), a macro output over its capacitance limit a buffer at the pin, and hold is repaired only where
+# it misses. It then routes only those nets, repairs antennas, extracts again and writes
+# 5_2_eco_final.odb. With nothing over a limit it writes the database unchanged.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_eco_rounds.odb 5_1_grt.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+source $::env(HSC_ROOT)/flow/flow.sdc
+set_propagated_clock [all_clocks]
+source $::env(HSC_ROOT)/flow/conb_padding.tcl
+source $::env(HSC_ROOT)/flow/eco_procs.tcl
+set block [ord::get_db_block]
+set work $::env(RESULTS_DIR)/eco
+file mkdir $work
+set_route_layers $block
+
+# The slew buffering of the later rounds is defined in their own script, which runs its rounds when it is
+# sourced; only its procedure definitions are taken here. A file without them stops the stage.
+proc source_procs {file names} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set command ""
+  foreach line [split $text "\n"] {
+    append command $line "\n"
+    if {[info complete $command]} {
+      if {[regexp {^\s*proc\s+(\S+)} $command -> name] && [lsearch -exact $names $name] >= 0} {
+        uplevel #0 $command
+      }
+      set command ""
+    }
+  }
+  foreach name $names {
+    if {[info procs $name] eq ""} {
+      error "no procedure $name in $file"
+    }
+  }
+}
+source_procs $::env(HSC_ROOT)/flow/eco_rounds.tcl {macro_boxes iterm_place sta_pin}
+
+# ONE BUFFER TOWARDS THE FARTHEST LOAD OVER THE LIMIT
+# The later rounds put their buffer half-way to the centre of a net's loads and leave alone a macro that
+# holds one of the net's pins. Trial E8 (this stage with that rule, on F6's round 2) left 14 pins over the
+# limit on 5 nets, the worst an input on the north edge of bank 5 (mirrored, pins on top) whose driver sits
+# south of it: 366 fF and 3.3 kOhm of wire round the macro, with the buffer beside the driver since ten
+# other loads lay there. Here the buffer serves the net's farthest load over the limit (T), or its
+# farthest load where only the driver's pin is over. A macro is in the way when the box spanned by the
+# driver and T overlaps its inside, whether or not T is one of its pins; the buffer then stands 20 um
+# clear of the side that makes the path driver-buffer-T shorter, half-way along the crossing (clamped to
+# the macro's extent), and takes the loads beyond the macro's centre line. With no macro in the way it
+# stands half-way to T and takes the loads nearer to it than to the driver.
+proc in_the_way {box dx dy tx ty} {
+  lassign $box x0 y0 x1 y1
+  return [expr {max(min($dx, $tx), $x0 + 1) < min(max($dx, $tx), $x1 - 1)
+    && max(min($dy, $ty), $y0 + 1) < min(max($dy, $ty), $y1 - 1)}]
+}
+
+proc clamp {value low high} {
+  return [expr {min(max($value, $low), $high)}]
+}
+
+proc buffer_far_loads {block} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set over [dict create]
+  foreach line [split $report "\n"] {
+    if {![string match "*VIOLATED*" $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+-?[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)$} [string trim $line] -> name]} {
+      error "unparsed slew line: '$line'"
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    dict lappend over [[$iterm getNet] getName] $iterm
+  }
+  set boxes [macro_boxes $block]
+  set buffers 0
+  dict for {name pins} $over {
+    set net [$block findNet $name]
+    set driver {}
+    set loads {}
+    set clock 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {$driver eq {} || [[[$driver getInst] getMaster] isBlock] || [llength $loads] == 0 || $clock} {
+      utl::info FLW 82 "$name: no buffer (no cell driver, no load or a clock)."
+      continue
+    }
+    lassign [iterm_place $driver] dx dy
+    set candidates {}
+    foreach iterm $pins {
+      if {$iterm ne $driver} {
+        lappend candidates $iterm
+      }
+    }
+    if {[llength $candidates] == 0} {
+      set candidates $loads
+    }
+    set target {}
+    set reach -1.0
+    foreach iterm $candidates {
+      lassign [iterm_place $iterm] x y
+      if {abs($x - $dx) + abs($y - $dy) > $reach} {
+        set reach [expr {abs($x - $dx) + abs($y - $dy)}]
+        set target $iterm
+      }
+    }
+    lassign [iterm_place $target] tx ty
+    set blocking {}
+    foreach box $boxes {
+      if {[in_the_way $box $dx $dy $tx $ty]} {
+        set blocking $box
+        break
+      }
+    }
+    set far {}
+    if {$blocking ne {}} {
+      lassign $blocking x0 y0 x1 y1
+      if {abs($ty - $dy) >= abs($tx - $dx)} {
+        set by [clamp [expr {($dy + $ty) / 2.0}] $y0 $y1]
+        set sides [list [list [expr {$x0 - 20}] $by] [list [expr {$x1 + 20}] $by]]
+        set centre [expr {($y0 + $y1) / 2.0}]
+        set axis y
+      } else {
+        set bx [clamp [expr {($dx + $tx) / 2.0}] $x0 $x1]
+        set sides [list [list $bx [expr {$y0 - 20}]] [list $bx [expr {$y1 + 20}]]]
+        set centre [expr {($x0 + $x1) / 2.0}]
+        set axis x
+      }
+      set best {}
+      foreach side $sides {
+        lassign $side sx sy
+        set length [expr {abs($sx - $dx) + abs($sy - $dy) + abs($sx - $tx) + abs($sy - $ty)}]
+        if {$best eq {} || $length < [lindex $best 0]} {
+          set best [list $length $sx $sy]
+        }
+      }
+      lassign $best length bx by
+      foreach load $loads {
+        lassign [iterm_place $load] x y
+        if {($axis eq "y" && ($y - $centre) * ($dy - $centre) < 0)
+            || ($axis eq "x" && ($x - $centre) * ($dx - $centre) < 0)} {
+          lappend far [sta_pin $load]
+        }
+      }
+    } else {
+      set bx [expr {($dx + $tx) / 2.0}]
+      set by [expr {($dy + $ty) / 2.0}]
+      foreach load $loads {
+        lassign [iterm_place $load] x y
+        if {abs($x - $bx) + abs($y - $by) < abs($x - $dx) + abs($y - $dy)} {
+          lappend far [sta_pin $load]
+        }
+      }
+    }
+    if {[llength $far] == 0} {
+      utl::info FLW 83 "$name: no load to put behind a buffer at ($bx, $by)."
+      continue
+    }
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $far -location [list $bx $by] \
+      -buffer_name final_slew -net_name final_slew_net
+    utl::info FLW 84 [format "%s: driver at (%.0f, %.0f), farthest load over the limit at (%.0f, %.0f)%s;\
+      %d of %d loads through a buffer at (%.0f, %.0f)." $name $dx $dy $tx $ty \
+      [expr {$blocking eq {} ? "" : ", a macro in the way"}] [llength $far] [llength $loads] $bx $by]
+    incr buffers
+  }
+  utl::info FLW 85 "[dict size $over] nets over the slew limit; $buffers buffers."
+}
+
+extract_corners final_in
+lassign [round_summary "final ECO, in"] setup hold slews caps antennas
+if {$slews == 0 && $caps == 0 && $hold >= 0 && $antennas == 0} {
+  utl::info FLW 80 "Final ECO: nothing over a limit; the database is written unchanged."
+} else {
+  set signatures [net_signatures $block]
+  set masters [cell_masters $block]
+  grt::set_allow_congestion 1
+  global_route -start_incremental
+  buffer_far_loads $block
+  buffer_macro_outputs $block
+  # The new buffers make their paths faster: hold is repaired where it misses, at a margin of 20 ps.
+  if {[sta::worst_slack_cmd min] < 0.01e-9} {
+    repair_timing -hold -hold_margin 0.02 -verbose
+  }
+  legalize_changes $block $masters
+  set destroyed [destroy_changed_wires $block $signatures]
+  utl::info FLW 81 "Final ECO: $destroyed nets to route again."
+  global_route -end_incremental
+  route_round
+  extract_corners final
+  round_summary "final ECO, out"
+}
+write_eco_reports
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco_final.odb
