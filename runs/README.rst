@@ -404,14 +404,14 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 in mode
      - lane-fence-trial.rst
    * - F6
      - 593719a
-     - the SRAM port gates with the gate-balanced tree (flow 503e061): routed with no violation (909 antenna nets left to the repair stage); first repair round: setup -0.254 ns on one clock-gate enable (flow SDC), hold +0.028 ns, 25 slew misses, 3 antenna nets, 1 h 42 min; later rounds stopped at GRT-0703 on a buffer removal, then ran again without buffer removal: round 2 setup +0.049 ns, hold +0.036 ns, 82 slew misses (the sign-off's electrical check finds the same 82 at ss); round 3 not finished
-     - -0.986 (global route, func)
-     - -2.638
-     - +0.015 (global route, ss)
+     - the SRAM port gates with the gate-balanced tree (flow 503e061): routed with no violation (909 antenna nets left to the repair stage); first repair round: setup -0.254 ns on one clock-gate enable (flow SDC), hold +0.028 ns, 25 slew misses, 3 antenna nets, 1 h 42 min; later rounds stopped at GRT-0703 on a buffer removal, then ran again without buffer removal: round 2 setup +0.049 ns, hold +0.036 ns, 82 slew misses (the sign-off's electrical check finds the same 82 at ss); the rounds again from their start: round 3 +0.076 ns, +0.037 ns, 10 slew misses; final ECO (flow ca928d5): 5 buffers, no slew or capacitance miss at the flow's corners; ``make signoff SIGNOFF_ARGS=--record``: SIGNOFF FAIL, 28 passed, ``electrical`` 17 of 19 items failed (not read before the build was lost), power 98.008 mW; own checks pass
+     - +0.074 (sign-off, all corners)
+     - 0
+     - +0.037 (sign-off, all corners)
      - 168 at global route
-     - routing clean after round 1, 3 antenna nets
-     - 42,675 at global route
-     - 427,600 at global route
+     - DRC 3 of 3, LVS 11 of 11, no antenna
+     - 43,266 in the final netlist
+     - 455,675
      - full-pass-f6.rst
    * - P1
      - 593719a

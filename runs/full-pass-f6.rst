@@ -146,7 +146,24 @@ Round 2 ended::
     [INFO FLW-0060] round 2: setup 0.049 ns (TNS 0.000), hold 0.036 ns, 82 slew and 0 capacitance misses
     [INFO FLW-0068] round 2: 0 nets with antenna violations.
 
-Its rerouted nets (long bank-bus nets among them) left more slew misses than round 1 had (82 against 25). Round 3 started at 01:33: ``repair_design`` found 328 slew and 14 capacitance misses at its margins, 9 nets still over the limit took a buffer beside a macro, and 234 nets were routed again (their detailed route ended with no violation; 15 antenna nets then took 46 diodes and another reroute).
+Its rerouted nets (long bank-bus nets among them) left more slew misses than round 1 had (82 against 25). Round 3 started at 01:33 and was stopped with that session in its antenna reroute, so the stage had written no stamp. The stage ran again from its start in the next session (03:31 to 07:18, twelve threads): round 2 gave the same figures as before, line for line, and round 3 (05:27 to 07:18) went as the stopped one had: ``repair_design`` found 328 slew and 14 capacitance violations at its margins (72 cells resized, 31 buffers in 274 nets), setup repair upsized one cell, 2 hold buffers, 9 nets still over the limit took a buffer beside a macro, and 234 nets were routed again (their detailed route ended with no violation; 15 antenna nets then took diodes and another reroute, which cleared them). Round 3 ended::
+
+    [INFO FLW-0060] round 3: setup 0.076 ns (TNS 0.000), hold 0.037 ns, 10 slew and 0 capacitance misses
+    [INFO FLW-0068] round 3: 0 nets with antenna violations.
+
+Three rounds thus left 10 pins over the slew limit, all on nets that run round bank 5 or the macro west of it.
+
+Final ECO
+---------
+
+``make eco-final`` (``flow/eco_final.tcl``, commit ca928d5; 07:21 to 07:47, twelve threads) took round 3's database. Its extraction at the flow's corners found the 10 slew misses on 5 nets; each net took one buffer towards its farthest load over the limit, and all five found a macro in the way (buffers at x 1,263, 1,303 and 2,026 um). The 5 nets were routed again, and one antenna net took a reroute. Its summary after the reroute gave setup +0.074 ns, hold +0.037 ns, no slew or capacitance miss and no antenna net, at the flow's corners with the flow's SDC. Filler, finishing and GDS (``make finish``) took 8 minutes.
+
+Sign-off of F6
+--------------
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12`` (commit ca928d5, 07:57 to about 09:30) ended ``SIGNOFF FAIL``: 28 checks passed and ``electrical`` failed, with 17 of its 19 items failed. Every other check passed, among them ``slack`` (42 of 42), ``clocks`` (16 of 16), ``power`` (4 of 4), ``goals`` (3 of 3), ``drc`` (3 of 3, 2,855 s), ``lvs`` (11 of 11), ``ir``, ``antenna``, ``gatesim``, ``mutants``, ``coverage``, ``bench`` (16 of 16) and ``equiv`` (6 of 6). The record wrote its figures to ``runs/signoff.csv``: power 98.008 mW on the line run's activity at tt (SRAMs an estimate), setup +0.0736 ns, hold +0.0368 ns, 455,675 um2 of cells, 2,876,160 um of wire. The own checks (``make -k signoff-checks``) passed on the same build: approved cells (35,522 synthesized instances, 43,266 in the final netlist), utilization 45.5% over the L, the floorplan checks, scan shift through 8 chains (793 x 6, 794 and 76 flops, 5,628 in all), the four-state reset run, the hold-buffer share (838 buffers, 0.92% of 455,674.5 um2) and the gate proofs.
+
+The 17 failed items of ``electrical`` were not read: the build folder, with the sign-off's report, was lost with the machine before they were. The flow's own count at its corners was zero for slew and capacitance, so the sign-off sees pins that the flow's violator lists leave out (as on round 1's database, where it found one capacitance pin and one slew pin more than the flow), or limits that the flow's corners do not apply. F6 is therefore not signed off, and its figures in ``runs/signoff.csv`` are those of a failed run.
 
 Sign-off checks on the repair rounds' databases
 -----------------------------------------------
@@ -188,3 +205,15 @@ Stage times
    * - later rounds: extraction of round 1 and round 2 (1,247 nets routed again, one antenna round of 355 diodes)
      - 12
      - 1 h 51 min (23:42 to 01:33)
+   * - later rounds, run again from the start (round 2 as before, round 3 1 h 51 min)
+     - 12
+     - 3 h 47 min (03:31 to 07:18)
+   * - final ECO (5 nets)
+     - 12
+     - 26 min
+   * - filler, finishing and GDS
+     - 8
+     - 8 min
+   * - sign-off (``-j 12``; DRC 2,855 s)
+     - 12
+     - about 1 h 33 min

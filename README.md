@@ -8,7 +8,7 @@ The specification is `doc/specification.rst`, the ports and registers are in `do
 
 ## Status
 
-**Main is ahead of release 1.0 and is not signed off.** Its RTL gates each SRAM port's clock outside the cycles in which that port is selected, the cycle after them and reset, and its flow builds a clock tree balanced at the gates (`CLOCK_TREE = gates`), both to meet the locked power goal of 118 mW on the line run (release 1.0: 128.9 mW, `runs/power-p0.rst`). The bench, mutants, coverage, the formal check of the SRAM port gates and equivalence on the placed netlist pass on this RTL, and the new tree is 4.40 ns deep at ss at the tree stage against release 1.0's 6.07 ns (trial G6, `runs/tree-gates-trials.rst`). Run F6 of release 1.1 is routed and through the first two rounds of its repair stage (`runs/full-pass-f6.rst`); on the first round's database (RTL of commit 593719a, flow of commit e128d8b) the sign-off's power check passed at **97.8 mW** (P1, `runs/power-p1.rst`; SRAM figures an estimate), so the goal is no longer in the pending list, which is empty. F6's third repair round, finishing and sign-off have not run to their end, so no figure of release 1.1 is signed off; on round 2's database the sign-off's electrical check still finds 82 SRAM data-input pins over the slew limit at ss. Until release 1.1 signs off, release 1.0 (commit 0bc048a) is the signed-off release. The rest of this section describes release 1.0 and then lists what is open on main.
+**Main is ahead of release 1.0 and is not signed off.** Its RTL gates each SRAM port's clock outside the cycles in which that port is selected, the cycle after them and reset, and its flow builds a clock tree balanced at the gates (`CLOCK_TREE = gates`), both to meet the locked power goal of 118 mW on the line run (release 1.0: 128.9 mW, `runs/power-p0.rst`). The bench, mutants, coverage, the formal check of the SRAM port gates and equivalence on the placed netlist pass on this RTL, and the new tree is 4.40 ns deep at ss at the tree stage against release 1.0's 6.07 ns (trial G6, `runs/tree-gates-trials.rst`). Run F6 of release 1.1 (RTL of commit 593719a, flow of commit ca928d5) went through every stage to GDS, and `make signoff SIGNOFF_ARGS=--record` on it ended **SIGNOFF FAIL**: 28 checks passed, among them power at **98.0 mW** on the line run at tt against the goal of 118 mW (SRAM figures an estimate), setup +0.074 ns and hold +0.037 ns at every corner, clocks, DRC, LVS, IR drop and antennas, and the own checks passed; the `electrical` check failed 17 of its 19 items, which were not read before that build was lost with the machine (`runs/full-pass-f6.rst`). `runs/signoff.csv` holds that failed run's figures. So no figure of release 1.1 is signed off. Until release 1.1 signs off, release 1.0 (commit 0bc048a) is the signed-off release. The rest of this section describes release 1.0 and then lists what is open on main.
 
 Release 1.0 is **signed off**. Run F5 (RTL of commit 25f3172, flow of commit c672641) took `hsc` to GDS on the frozen 3,665 x 2,443 um outline, and `make signoff SIGNOFF_ARGS=--record` at commit eb3dee1 ended `SIGNOFF PASS hsc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with an empty pending list and every own check passing (record: `runs/full-pass-f5.rst`; figures: `runs/signoff.csv`). **Release 1.0** is commit 0bc048a: `signoff run signoff/hsc.toml --release` on F5's routed database at commit 5c9387a ended `SIGNOFF PASS hsc: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with every recorded figure compared (`runs/full-pass-f5.rst`), and `make handoff` builds its views (`make check-handoff` and `make test-handoff` pass on them). Release 1.0 was also rebuilt from committed files: `make signoff SIGNOFF_CORES=12` from an empty build folder on a clean checkout of commit bee288a took 3 h 56 min and ended `SIGNOFF PASS hsc: 29 passed`, with `record` 17 of 17 against `runs/signoff.csv` and every own check passing, and `make handoff` and `make check-handoff` then passed on its database.
 
@@ -51,7 +51,7 @@ Flow times of F5 on eight threads: repair stage, first round 1 h 26 min (every n
 
 Open on main (release 1.1), with the run or record that shows it:
 
-* **Sign-off of release 1.1.** Run F6 has not reached sign-off. Its first repair round's database draws 97.8 mW on the line run at tt (P1, `runs/power-p1.rst`, an estimate for the SRAMs) against the goal of 118 mW, and passes the sign-off's `slack` and `clocks` checks; round 2's database has 82 pins over the slew limit at ss. Its third round, the finishing stage, `make signoff SIGNOFF_ARGS=--record`, `signoff run --release` and `make signoff` on a clean checkout remain. A clean checkout of commit e128d8b rebuilt F6 at three threads to the global route with databases identical to those of F6 at eight.
+* **Sign-off of release 1.1.** F6's `make signoff` failed `electrical` on 17 of 19 items while the flow's final ECO counted no slew or capacitance miss at its corners (`runs/full-pass-f6.rst`); the items are to be read on a rebuild, repaired by a scripted ECO and signed off again, then `signoff run --release` and `make signoff` on a clean checkout. Earlier on F6 the first round's database drew 97.8 mW (P1, `runs/power-p1.rst`). A clean checkout of commit e128d8b rebuilt F6 at three threads to the global route with databases identical to those of F6 at eight, and one of commit ca928d5 rebuilt its detailed route at twelve threads identical to F6's.
 * **Clock tree depth.** 4.40 ns at ss at the tree stage with the new tree (trial G6 on F6's placement), against about 3 ns in the specification; release 1.0's tree is about 6 ns (``clk`` 5.17 to 6.50 ns in F5's timing model). Entering nearer the channel's centre would be needed for 3 ns, and the pins are frozen. The tree's review left two medium faults open: SRAM pins behind their gates are not counted in the node shares (design review R32; two pins end 0.32 and 0.35 ns late at ss on F6's placement), and a region may span a bank row (R33).
 * **Placement.** The lanes still gather in the west half of the lane channel. An exclusive lane fence (L1) made the wire 4.3 times longer, an inclusive region (L2) is ignored by global placement, and a fence per lane (L3) stops it at its first iteration (`runs/lane-fence-trial.rst`).
 * **Register clock gating and sizing.** No further RTL gating was added: the power table shows the lanes' product gates open 92% of the line run and 523 ungated registers whose clock pins draw about 2 mW (`runs/power-p0.rst`). Power recovery by sizing at global route saved 1.2% at default activity and broke setup (trial PR1, `runs/power-recovery-trial.rst`), and was not adopted.
