@@ -165,6 +165,13 @@ Sign-off of F6
 
 The 17 failed items of ``electrical`` were not read: the build folder, with the sign-off's report, was lost with the machine before they were. The flow's own count at its corners was zero for slew and capacitance, so the sign-off sees pins that the flow's violator lists leave out (as on round 1's database, where it found one capacitance pin and one slew pin more than the flow), or limits that the flow's corners do not apply. F6 is therefore not signed off, and its figures in ``runs/signoff.csv`` are those of a failed run.
 
+The items of ``electrical`` were read on a rebuild's detailed-route database (below): they are slew, capacitance and fanout in each of the two modes at each of the three corners (18 items) and the port buffers (one). With 17 of 19 failed, F6's final database failed at least five of the six fanout items or its port buffers besides slew and capacitance, although the flow counted no slew or capacitance miss: the flow does not count fanout at all, and the kit's SRAM Liberty gives every macro output a default fanout limit of 4. Whether the items failed on the design or because a timing session of the sign-off did not run (it was run with the own checks beside it, at twelve jobs) is not known; the next sign-off on the rebuilt final database decides it.
+
+Rebuild in an empty build folder
+--------------------------------
+
+The machine's build folder was lost between sessions, and ``make finish`` ran again from an empty one on commit e19b65a (14:14 onwards; eight threads up to the global route, twelve from the detailed route). Its ``5_2_drt.odb`` has SHA-1 517c7c8e..., equal to F6's, and its first repair round gave the same summary line for line (``routed``: setup -1.352 ns, 784 slew and 82 capacitance misses; ``round 1``: setup -0.254 ns, hold +0.028 ns, 25 slew misses, 3 antenna nets). ``signoff run --only electrical -D layout=5_2_drt -j 3`` (166 s) on that detailed-route database failed 10 of its 19 items: at ss 784 pins over the slew limit (worst ``u_residual_store.u_bank_5.u_macro/din0[7]``, 2.853 ns) and 82 over capacitance in ``func`` (81 in ``shift``), at tt 143 and 4, at ff 19 slew and none over capacitance, the same in both modes but for one capacitance pin; fanout and port buffers passed. The flow's own count on the same database (784 slew, 82 capacitance) equals the sign-off's at ss.
+
 Sign-off checks on the repair rounds' databases
 -----------------------------------------------
 

@@ -51,7 +51,7 @@ Flow times of F5 on eight threads: repair stage, first round 1 h 26 min (every n
 
 Open on main (release 1.1), with the run or record that shows it:
 
-* **Sign-off of release 1.1.** F6's `make signoff` failed `electrical` on 17 of 19 items while the flow's final ECO counted no slew or capacitance miss at its corners (`runs/full-pass-f6.rst`); the items are to be read on a rebuild, repaired by a scripted ECO and signed off again, then `signoff run --release` and `make signoff` on a clean checkout. Earlier on F6 the first round's database drew 97.8 mW (P1, `runs/power-p1.rst`). A clean checkout of commit e128d8b rebuilt F6 at three threads to the global route with databases identical to those of F6 at eight, and one of commit ca928d5 rebuilt its detailed route at twelve threads identical to F6's.
+* **Sign-off of release 1.1.** F6's `make signoff` failed `electrical` on 17 of 19 items while the flow's final ECO counted no slew or capacitance miss at its corners (`runs/full-pass-f6.rst`); its items are slew, capacitance and fanout per mode and corner and the port buffers, so fanout (which the flow does not count; the SRAM Liberty gives each macro output a default limit of 4) or a sign-off session that did not run failed as well; F6 is being rebuilt from an empty build folder (its detailed route and first repair round equal F6's), and its final database is to be checked, repaired by a scripted ECO where needed and signed off again, then `signoff run --release` and `make signoff` on a clean checkout. Earlier on F6 the first round's database drew 97.8 mW (P1, `runs/power-p1.rst`). A clean checkout of commit e128d8b rebuilt F6 at three threads to the global route with databases identical to those of F6 at eight, and one of commit ca928d5 rebuilt its detailed route at twelve threads identical to F6's.
 * **Clock tree depth.** 4.40 ns at ss at the tree stage with the new tree (trial G6 on F6's placement), against about 3 ns in the specification; release 1.0's tree is about 6 ns (``clk`` 5.17 to 6.50 ns in F5's timing model). Entering nearer the channel's centre would be needed for 3 ns, and the pins are frozen. The tree's review left two medium faults open: SRAM pins behind their gates are not counted in the node shares (design review R32; two pins end 0.32 and 0.35 ns late at ss on F6's placement), and a region may span a bank row (R33).
 * **Placement.** The lanes still gather in the west half of the lane channel. An exclusive lane fence (L1) made the wire 4.3 times longer, an inclusive region (L2) is ignored by global placement, and a fence per lane (L3) stops it at its first iteration (`runs/lane-fence-trial.rst`).
 * **Register clock gating and sizing.** No further RTL gating was added: the power table shows the lanes' product gates open 92% of the line run and 523 ungated registers whose clock pins draw about 2 mW (`runs/power-p0.rst`). Power recovery by sizing at global route saved 1.2% at default activity and broke setup (trial PR1, `runs/power-recovery-trial.rst`), and was not adopted.
