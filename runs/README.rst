@@ -424,6 +424,17 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 in mode
      -
      -
      - power-p1.rst
+   * - F6r
+     - 593719a
+     - F6 again from an empty build folder (flow e19b65a): detailed-route database identical to F6's (SHA-1), first repair round the same line for line; ``signoff run --only electrical`` on the detailed-route database: 10 of 19 items failed (784 slew and 82 capacitance pins at ss), as the flow counted; later rounds running
+     - -0.254 (round 1, flow SDC)
+     - -0.254
+     - +0.028
+     - 168 at global route
+     - 3 antenna nets after round 1
+     -
+     -
+     - full-pass-f6.rst
    * - E8
      - 593719a
      - a final ECO that buffers only what is over a limit, with the later rounds' buffer rule, on F6's round-2 database (three threads, 3 h 5 min): 82 slew misses to 14 on 5 nets, which led to the final stage's own rule
