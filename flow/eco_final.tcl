@@ -5,7 +5,8 @@
 # round 1 left 25 slew misses, round 2 82). This stage repairs only what the flow corners' extraction shows
 # over a limit: a net over the slew limit gets one buffer on the way to its farthest load over the limit
 # (below), a macro output over its capacitance limit a buffer at the pin, and hold is repaired only where
-# it misses. It then routes only those nets, repairs antennas, extracts again and writes
+# it misses. It then routes only those nets, repairs antennas and extracts again. A pass that leaves
+# something over a limit is followed by another on its result, up to three passes; the stage then writes
 # 5_2_eco_final.odb. With nothing over a limit it writes the database unchanged.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_eco_rounds.odb 5_1_grt.sdc
@@ -65,19 +66,62 @@ proc clamp {value low high} {
   return [expr {min(max($value, $low), $high)}]
 }
 
-proc buffer_far_loads {block} {
+# PINS THAT THE VIOLATOR LISTS LEAVE OUT
+# The timer's violator list can leave out a pin that its verbose report of the worst pin shows over the
+# limit: on run F6's first-round database, with the flow's slow extraction, the capacitance list was empty
+# and its count 0, while the verbose report gave bank 4's dout1[23] at 28.17 fF against 27.56 fF as its
+# worst, VIOLATED, and the sign-off found that pin and one slew pin more than the flow's 25. The worst pin
+# of a check is therefore read from the verbose report too ("Pin <name> <edge>" and, below it, a slack line
+# that ends "(VIOLATED)" when it misses); a report with a VIOLATED line and no pin before it stops the stage.
+proc worst_violator {check} {
   sta::redirect_string_begin
-  report_check_types -max_slew -violators
+  report_check_types -max_$check -verbose
   set report [sta::redirect_string_end]
-  set over [dict create]
+  set pin {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^Pin\s+(\S+)} [string trim $line] -> name]} {
+      set pin $name
+    } elseif {[string match "*(VIOLATED)*" $line]} {
+      if {$pin eq {}} {
+        error "a violated $check line with no pin before it: '$line'"
+      }
+      return $pin
+    }
+  }
+  return {}
+}
+
+proc violators {check} {
+  sta::redirect_string_begin
+  report_check_types -max_$check -violators
+  set report [sta::redirect_string_end]
+  set names {}
   foreach line [split $report "\n"] {
     if {![string match "*VIOLATED*" $line]} {
       continue
     }
     if {![regexp {^(\S+)\s+-?[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)$} [string trim $line] -> name]} {
-      error "unparsed slew line: '$line'"
+      error "unparsed $check line: '$line'"
     }
-    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    lappend names $name
+  }
+  set worst [worst_violator $check]
+  if {$worst ne {} && [lsearch -exact $names $worst] < 0} {
+    utl::info FLW 86 "$worst: over its $check limit in the verbose report, not in the violator list."
+    lappend names $worst
+  }
+  return $names
+}
+
+proc buffer_far_loads {block} {
+  set over [dict create]
+  foreach name [violators slew] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq {}} {
+      utl::info FLW 88 "$name: over the slew limit and not a cell pin; no buffer."
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
       continue
     }
@@ -185,28 +229,71 @@ proc buffer_far_loads {block} {
   utl::info FLW 85 "[dict size $over] nets over the slew limit; $buffers buffers."
 }
 
+# A macro output over its capacitance limit gets a buffer at its pin, as buffer_macro_outputs in
+# flow/eco_procs.tcl does, but from both the violator list and the verbose report's worst pin.
+proc buffer_macro_outputs_all {block} {
+  set buffers 0
+  foreach name [violators capacitance] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq {}} {
+      utl::info FLW 89 "$name: over the capacitance limit and not a cell pin; no buffer."
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock] || ![$iterm isOutputSignal]} {
+      continue
+    }
+    set loads {}
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      lappend loads $load
+    }
+    set box [$iterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $loads -location [list $x $y] \
+      -buffer_name macro_output -net_name macro_output_net
+    utl::info FLW 66 "$name drives [llength $loads] loads through a buffer at ($x, $y)."
+    incr buffers
+  }
+  utl::info FLW 67 "$buffers macro outputs over their capacitance limit get a buffer."
+}
+
+# Whether anything is over a limit: the round's counts, antenna nets, or a worst pin in the verbose reports.
+proc anything_over {figures} {
+  lassign $figures setup hold slews caps antennas
+  return [expr {$slews > 0 || $caps > 0 || $hold < 0 || $antennas > 0
+    || [worst_violator slew] ne {} || [worst_violator capacitance] ne {}}]
+}
+
 extract_corners final_in
-lassign [round_summary "final ECO, in"] setup hold slews caps antennas
-if {$slews == 0 && $caps == 0 && $hold >= 0 && $antennas == 0} {
+set figures [round_summary "final ECO, in"]
+set pass 0
+if {![anything_over $figures]} {
   utl::info FLW 80 "Final ECO: nothing over a limit; the database is written unchanged."
-} else {
+}
+while {[anything_over $figures] && $pass < 3} {
+  incr pass
   set signatures [net_signatures $block]
   set masters [cell_masters $block]
   grt::set_allow_congestion 1
   global_route -start_incremental
   buffer_far_loads $block
-  buffer_macro_outputs $block
+  buffer_macro_outputs_all $block
   # The new buffers make their paths faster: hold is repaired where it misses, at a margin of 20 ps.
   if {[sta::worst_slack_cmd min] < 0.01e-9} {
     repair_timing -hold -hold_margin 0.02 -verbose
   }
   legalize_changes $block $masters
   set destroyed [destroy_changed_wires $block $signatures]
-  utl::info FLW 81 "Final ECO: $destroyed nets to route again."
+  utl::info FLW 81 "Final ECO, pass $pass: $destroyed nets to route again."
   global_route -end_incremental
+  if {$destroyed == 0 && [lindex $figures 4] == 0} {
+    utl::warn FLW 87 "Final ECO, pass $pass: no net changed; what is over a limit stays."
+    break
+  }
   route_round
-  extract_corners final
-  round_summary "final ECO, out"
+  extract_corners final$pass
+  set figures [round_summary "final ECO, pass $pass"]
 }
 write_eco_reports
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco_final.odb

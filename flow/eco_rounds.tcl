@@ -3,8 +3,14 @@
 # flow corners, repairs as the first round did on those parasitics, legalizes the new and changed cells,
 # routes again only the nets whose pins changed (incremental global and detailed route), repairs antennas
 # and writes its database beside the result (5_2_eco_round<n>.odb). Rounds repeat while they gain and
-# something is left, up to ECO_LAST_ROUND (3 unless set); each takes about 40 minutes at eight threads
-# (trial E5). The stage writes 5_2_eco_rounds.odb.
+# something is left, up to ECO_LAST_ROUND. The stage writes 5_2_eco_rounds.odb.
+#
+# ECO_LAST_ROUND is 1 unless set, so that the stage only extracts the first round's database and passes it
+# on to the final ECO (flow/eco_final.tcl). In run F6 rounds 2 and 3 took 3 h 47 min at twelve threads
+# (1 h 51 min each, whatever the number of nets they routed again: 1,247 and 234) to go from 25 to 10 pins
+# over the slew limit, with 82 in between, while the sign-off's timing check already passed on the first
+# round's database (setup +0.076 ns, hold +0.036 ns over all modes and corners). The final ECO repairs only
+# the nets over a limit.
 #
 # The first round's database is read afresh here: probe E4 showed that the detailed router takes it up and
 # routes it incrementally (unlike the detailed route's own database, see destroy_all_wires).
@@ -17,7 +23,7 @@ set_propagated_clock [all_clocks]
 source $::env(HSC_ROOT)/flow/conb_padding.tcl
 source $::env(HSC_ROOT)/flow/eco_procs.tcl
 set block [ord::get_db_block]
-set last [expr {[info exists ::env(ECO_LAST_ROUND)] ? $::env(ECO_LAST_ROUND) : 3}]
+set last [expr {[info exists ::env(ECO_LAST_ROUND)] ? $::env(ECO_LAST_ROUND) : 1}]
 set work $::env(RESULTS_DIR)/eco
 file mkdir $work
 set_route_layers $block
