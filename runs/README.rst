@@ -426,7 +426,7 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 in mode
      - power-p1.rst
    * - F6r
      - 593719a
-     - F6 again from an empty build folder (flow e19b65a): detailed-route database identical to F6's (SHA-1), first repair round the same line for line; ``signoff run --only electrical`` on the detailed-route database: 10 of 19 items failed (784 slew and 82 capacitance pins at ss), as the flow counted; later rounds running
+     - F6 again from an empty build folder (flow e19b65a): detailed-route database identical to F6's (SHA-1), first repair round the same line for line; ``signoff run --only electrical`` on the detailed-route database: 10 of 19 items failed (784 slew and 82 capacitance pins at ss), as the flow counted; the later rounds were cut off by the end of the session, and the machine's build folder was lost again before the next
      - -0.254 (round 1, flow SDC)
      - -0.254
      - +0.028
@@ -446,5 +446,16 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 in mode
      -
      -
      - repair-stage-trials.rst
+   * - F7
+     - 593719a
+     - F6's design on flow 69fa5ca from an empty build folder: detailed-route database and first repair round identical to F6's; later rounds skipped; final ECO pass 1 buffered 14 slew nets and the SRAM output that the capacitance violator list leaves out, and its routes spent most of their time on a whole-die misread of the routed database; see the record for how far it got
+     - -0.254 (round 1, flow SDC)
+     - -0.254
+     - +0.028
+     - 168 at global route
+     - 3 antenna nets after round 1
+     -
+     -
+     - full-pass-f7.rst
 
 Synthesized counts include the ten macros. P2 was run with its own build folder on the recipe of S2 before the multiplier was rebalanced.
