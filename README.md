@@ -60,6 +60,7 @@ Open on main (release 1.1), with the run or record that shows it:
 * **Reset during test** (design review R20): mode `shift` holds both resets by case analysis, so a tester that pulses reset while `test_mode` is high relies on an untimed path; a capture mode with a timed synchronizer bypass is not defined.
 * **Surviving mutants**: 4 of 30, of which 4 of 20 in control, listed in `runs/bench-and-mutants.rst`; the same on the RTL with the SRAM port gates.
 * **Capacitance of SRAM outputs in the repair stage.** OpenSTA's capacitance violator list and count left out an SRAM output that its verbose check showed over its limit (28.17 fF against 27.56 fF on F6's first-round database). The final ECO now adds the verbose report's worst pin to each violator list, and in F7 it buffered that very pin (`runs/full-pass-f7.rst`); it reads only the worst pin, so a second pin that the list leaves out waits for the next pass, and the first round and the later rounds still read the list alone.
+* **Repeated code in the repair stage.** The final ECO's `buffer_macro_outputs_all` repeats the body of `buffer_macro_outputs` in `flow/eco_procs.tcl` with another pin list, and its two violator loops share a pin guard (`duplicates --change` finds both); `flow/eco_final.tcl` also takes three procedures from `flow/eco_rounds.tcl` by parsing it. Moving them into `flow/eco_procs.tcl` changes the first round's inputs and so reruns it (1 h 33 min), which was left for a run that changes that round anyway.
 * **Fanout in the flow.** The flow counts no fanout miss: in a probe session on a placed database (RTL of F6), `sta::max_fanout_violation_count` ended OpenROAD with signal 11, so the flow does not call it. The sign-off's fanout items passed on the detailed-route database.
 * **Flow timing of the clock-gate enables.** The flow's own SDC leaves `test_mode` and `scan_en` free, and clock-gate enables timed from them miss on it (release 1.0 after the repair stage: worst -0.114 ns); the sign-off modes hold both pins by case analysis.
 
