@@ -448,7 +448,7 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 in mode
      - repair-stage-trials.rst
    * - F7
      - 593719a
-     - F6's design on flow 69fa5ca from an empty build folder: detailed-route database and first repair round identical to F6's; later rounds skipped; final ECO pass 1 buffered 14 slew nets and the SRAM output that the capacitance violator list leaves out, and its routes spent most of their time on a whole-die misread of the routed database; see the record for how far it got
+     - F6's design on flow 69fa5ca from an empty build folder: detailed-route database and first repair round identical to F6's; later rounds skipped; final ECO pass 1 buffered 14 slew nets and the SRAM output that the capacitance violator list leaves out, and its routes spent most of their time on a whole-die misread of the routed database; stopped with the session in the pass's second antenna reroute (one violation left at iteration 41), so no final database and no sign-off
      - -0.254 (round 1, flow SDC)
      - -0.254
      - +0.028

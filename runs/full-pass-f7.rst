@@ -41,3 +41,15 @@ The final ECO (from 20:52) read the rounds' database, extracted it and found rou
 The 15 buffers were legalized (largest move 32.8 um) with every other cell locked. The detailed route of the 15 nets then ran over the whole die in its first iteration (76 s at twelve threads) and found 5,835 violations on every layer (1,975 shorts on met1, 1,594 on met2, 668 on met3, 513 on met4), far more than 15 nets can make: the router misreads the wires of a routed database that a session reads afresh, as ``destroy_all_wires`` in ``flow/eco_procs.tcl`` records for the detailed route's database. It then repaired them region by region, mostly on one core: 1,256 after the first iteration, 469 from the seventh to the tenth (about 4 minutes each), 184 from the twelfth. This also explains why F6's later rounds each took 1 h 51 min whatever the number of nets they routed again. Routing every net again in the session that repairs, as the first round does, or repairing in the session that routed, would avoid it; neither is done.
 
 It ended with no violation at about 22:00. 31 nets were then over the antenna rule; their diodes and reroute again began with a whole-die first iteration (3,117 violations), which took until 22:46 to clear (one violation stood for six iterations), and left 9 antenna nets for a second antenna round, which started in the same way (1,278 violations in its first iteration).
+
+The second antenna round's route came down to 14 violations by its third iteration, 2 by its twelfth and 1 by its twenty-fifth, and still held that one at its forty-first iteration at 23:49 (the router's limit is 64), mostly on one core. The session ended the run there, so the final ECO wrote no database, its figures after the pass are not known, and F7 did not reach finishing or sign-off. The flow from synthesis to that point took 5 h 33 min, of which the final ECO's one pass took 3 h (20:52 onwards).
+
+What this run decided
+---------------------
+
+* The stages up to the first repair round reproduce F6 exactly from an empty build folder (third time), and ran faster here than in F6 (placement 20 against 31 min, global route 6 against 12 min, first repair round 1 h 33 against 1 h 42 min), all at the same thread counts.
+* Adding the verbose report's worst pin to the violator lists finds the SRAM output that F6's sign-off failed on capacitance (``FLW-0086``).
+* The time of every reroute after the first round goes to the router's repair of its own misread of the routed wires, not to the nets changed: 15 changed nets took about an hour before their antenna rounds, whose reroutes took 46 minutes and over an hour. Skipping the later rounds therefore saves less than F6's 3 h 47 min suggested, because the final ECO's reroutes pay the same toll.
+
+Next step, not run: route once. The final ECO would buffer what is over a limit, put diodes on the nets that the routed database's antenna check lists, then destroy every wire and route every net from a new global route in the same session, as the first round does (whose route of all 47,650 nets took 21 to 26 minutes with no misread), and repair antennas only for what that route leaves. The cost is a full route (about 25 minutes) in place of the misread repair (about an hour per reroute).
+

@@ -8,7 +8,7 @@ The specification is `doc/specification.rst`, the ports and registers are in `do
 
 ## Status
 
-**Main is ahead of release 1.0 and is not signed off.** Its RTL gates each SRAM port's clock outside the cycles in which that port is selected, the cycle after them and reset, and its flow builds a clock tree balanced at the gates (`CLOCK_TREE = gates`), both to meet the locked power goal of 118 mW on the line run (release 1.0: 128.9 mW, `runs/power-p0.rst`). The bench, mutants, coverage, the formal check of the SRAM port gates and equivalence on the placed netlist pass on this RTL, and the new tree is 4.40 ns deep at ss at the tree stage against release 1.0's 6.07 ns (trial G6, `runs/tree-gates-trials.rst`). Run F6 of release 1.1 (RTL of commit 593719a, flow of commit ca928d5) went through every stage to GDS, and `make signoff SIGNOFF_ARGS=--record` on it ended **SIGNOFF FAIL**: 28 checks passed, among them power at **98.0 mW** on the line run at tt against the goal of 118 mW (SRAM figures an estimate), setup +0.074 ns and hold +0.037 ns at every corner, clocks, DRC, LVS, IR drop and antennas, and the own checks passed; the `electrical` check failed 17 of its 19 items, which were not read before that build was lost with the machine (`runs/full-pass-f6.rst`). `runs/signoff.csv` holds that failed run's figures. Run F7 (flow of commit 69fa5ca: one repair round, then a final ECO that also reads the timer's verbose worst pin) rebuilt F6's design from an empty build folder; its stages to the first repair round equal F6's, and its final ECO buffered the 14 nets over the slew limit and the SRAM output that F6's sign-off failed on capacitance (`runs/full-pass-f7.rst`). F7 has not reached sign-off. So no figure of release 1.1 is signed off. Until release 1.1 signs off, release 1.0 (commit 0bc048a) is the signed-off release. The rest of this section describes release 1.0 and then lists what is open on main.
+**Main is ahead of release 1.0 and is not signed off.** Its RTL gates each SRAM port's clock outside the cycles in which that port is selected, the cycle after them and reset, and its flow builds a clock tree balanced at the gates (`CLOCK_TREE = gates`), both to meet the locked power goal of 118 mW on the line run (release 1.0: 128.9 mW, `runs/power-p0.rst`). The bench, mutants, coverage, the formal check of the SRAM port gates and equivalence on the placed netlist pass on this RTL, and the new tree is 4.40 ns deep at ss at the tree stage against release 1.0's 6.07 ns (trial G6, `runs/tree-gates-trials.rst`). Run F6 of release 1.1 (RTL of commit 593719a, flow of commit ca928d5) went through every stage to GDS, and `make signoff SIGNOFF_ARGS=--record` on it ended **SIGNOFF FAIL**: 28 checks passed, among them power at **98.0 mW** on the line run at tt against the goal of 118 mW (SRAM figures an estimate), setup +0.074 ns and hold +0.037 ns at every corner, clocks, DRC, LVS, IR drop and antennas, and the own checks passed; the `electrical` check failed 17 of its 19 items, which were not read before that build was lost with the machine (`runs/full-pass-f6.rst`). `runs/signoff.csv` holds that failed run's figures. Run F7 (flow of commit 69fa5ca: one repair round, then a final ECO that also reads the timer's verbose worst pin) rebuilt F6's design from an empty build folder; its stages to the first repair round equal F6's, and its final ECO buffered the 14 nets over the slew limit and the SRAM output that F6's sign-off failed on capacitance (`runs/full-pass-f7.rst`). F7 has not reached sign-off: the final ECO's first pass was still in its second antenna reroute when the session ended, since every reroute of a routed database begins with a whole-die misread that the router repairs mostly on one core. So no figure of release 1.1 is signed off. Until release 1.1 signs off, release 1.0 (commit 0bc048a) is the signed-off release. The rest of this section describes release 1.0 and then lists what is open on main.
 
 Release 1.0 is **signed off**. Run F5 (RTL of commit 25f3172, flow of commit c672641) took `hsc` to GDS on the frozen 3,665 x 2,443 um outline, and `make signoff SIGNOFF_ARGS=--record` at commit eb3dee1 ended `SIGNOFF PASS hsc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with an empty pending list and every own check passing (record: `runs/full-pass-f5.rst`; figures: `runs/signoff.csv`). **Release 1.0** is commit 0bc048a: `signoff run signoff/hsc.toml --release` on F5's routed database at commit 5c9387a ended `SIGNOFF PASS hsc: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with every recorded figure compared (`runs/full-pass-f5.rst`), and `make handoff` builds its views (`make check-handoff` and `make test-handoff` pass on them). Release 1.0 was also rebuilt from committed files: `make signoff SIGNOFF_CORES=12` from an empty build folder on a clean checkout of commit bee288a took 3 h 56 min and ended `SIGNOFF PASS hsc: 29 passed`, with `record` 17 of 17 against `runs/signoff.csv` and every own check passing, and `make handoff` and `make check-handoff` then passed on its database.
 
