@@ -459,7 +459,7 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 in mode
      - full-pass-f7.rst
    * - F8
      - 593719a
-     - F7's build folder, final ECO routing every net afresh (flow 9026a02 and after): first pass (40 buffers) routed in 26 min, leaving 167 slew pins, 3 capacitance pins, 330 antenna nets; a second pass in that session stopped with EST-0104; closing pass in its own session (128 buffers, antennas repaired on the global route, three antenna rounds of 7, 5 and 3 min): no antenna net, but setup -0.957 ns and 262 slew pins (sign-off electrical on it: 10 of 19 items failed, slew and capacitance only); its repair pass in the same session (57 buffers, 62 nets routed again) held 2 shorts for over 30 detailed-route iterations and had not ended when the record was written; no sign-off
+     - F7's build folder, final ECO routing every net afresh (flow 9026a02 and after): first pass (40 buffers) routed in 26 min, leaving 167 slew pins, 3 capacitance pins, 330 antenna nets; a second pass in that session stopped with EST-0104; closing pass in its own session (128 buffers, antennas repaired on the global route, three antenna rounds of 7, 5 and 3 min): no antenna net, but setup -0.957 ns and 262 slew pins (sign-off electrical on it: 10 of 19 items failed, slew and capacitance only); its repair pass in the same session (57 buffers, 62 nets routed again) held 2 shorts through 50 detailed-route iterations and was stopped after 2 h 30 min; no final database, no sign-off
      - -0.957 (closing pass, flow SDC)
      - -28.548
      - +0.036

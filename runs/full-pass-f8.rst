@@ -11,7 +11,7 @@ F7's final ECO rerouted 15 nets and spent 3 hours on it (``full-pass-f7.rst``): 
 First pass: route once, in one session
 --------------------------------------
 
-The first version of the stage (the loop of up to four passes in one session; ``make eco-final``, started 00:15) read the later rounds' database and its extraction, and buffered every net within a tenth of the slew limit (0.9 ns) and the SRAM output that the capacitance list leaves out::
+The first version of the stage (the loop of up to four passes in one session, commit 9026a02's parent working tree; ``make eco-final``, started 00:15; its first pass is what ``flow/eco_final.tcl`` now runs alone, the same steps in the same order) read the later rounds' database and its extraction, and buffered every net within a tenth of the slew limit (0.9 ns) and the SRAM output that the capacitance list leaves out::
 
     [INFO FLW-0060] final ECO, in: setup -0.254 ns (TNS -0.254), hold 0.028 ns, 25 slew and 0 capacitance misses
     [INFO FLW-0085] 40 nets over the slew limit; 40 buffers.
@@ -81,4 +81,15 @@ Its full route, antenna rounds and figures repeated the first version's exactly 
     [INFO RSZ-0051] Resized 2 instances: 2 up, 0 up match, 0 down, 0 VT
     [INFO FLW-0093] Final ECO, repair pass 1: 62 nets to route again.
 
-The detailed route of those 62 nets in the same session began with 6,261 violations over the whole die (met1 and met2 shorts mostly), came to 319 by its seventh iteration, 8 by about its twenty-fifth and 2 (one short on met2, one on met4) by its thirtieth, and still held those 2 at its fiftieth iteration at 04:44, with iterations of one to three minutes on about one core. So routing again in the session that routed does not by itself avoid the long tail that F7 met: the antenna rounds' routes were short, the repair pass's was not. The two violations' place was not read (the router writes its report at the end); the final ECO asks for many of its buffers at the same few places 20 um beside the macros: over the first pass, the closing pass and its repair pass, 83 at x = 1303 um with y between 1,000 and 1,200 um, and 44 at x = 2,026 or 2,066 um (from the FLW-0084 lines), which legalization then packs around those points. That is the first suspect.
+The detailed route of those 62 nets in the same session began with 6,261 violations over the whole die (met1 and met2 shorts mostly), came to 319 by its seventh iteration, 8 by about its twenty-fifth and 2 (one short on met2, one on met4) by its thirtieth, and still held those 2 at its fiftieth iteration at 04:44; its fifty-first iteration took over 20 minutes on one core. The run was stopped at 05:13, 3 h 21 min after the closing pass started, with no final database. So routing again in the session that routed does not by itself avoid the long tail that F7 met: the antenna rounds' routes were short, the repair pass's was not. The two violations' place was not read (the router writes its report at the end); the final ECO asks for many of its buffers at the same few places 20 um beside the macros: over the first pass, the closing pass and its repair pass, 83 at x = 1303 um with y between 1,000 and 1,200 um, and 44 at x = 2,026 or 2,066 um (from the FLW-0084 lines), which legalization then packs around those points. That is the first suspect.
+
+A probe on the closing pass's database (before the repair pass; not part of the flow) counted the cells in the two strips where the final ECO asks for most of its buffers: between x = 1,250 and 1,330 um and y = 1,000 and 1,200 um, 96 cells (1,506 um2 in 16,000 um2), 85 of them final-ECO buffers; between x = 1,990 and 2,100 um over the same height, 38 cells, 34 of them final-ECO buffers. Each of those buffers brings two long nets into the strip, so the ECO's buffering concentrates routing there, on top of the channel traffic between the bank rows.
+
+What F8 decided
+---------------
+
+* Routing every net afresh closes antennas in about an hour (full route, repair on the global route, three short antenna rounds), but does not close the slew limit: each full route leaves about 35 long nets over it, different ones each time.
+* Repair in the session that routed avoids EST-0104 with a placement estimate before each extraction read, but its reroute of 62 nets ran into the same long tail of a few violations that F7's reroute of 15 nets did.
+* The final ECO's buffer rule sends most buffers to the same few points beside the macros; that and the slew limit on the 450 to 770 um nets between the bank rows are the causes to work on next: repair those nets before the first detailed route with buffers spread along the route (or a placement that shortens them), so that the full route after it has nothing to repair but antennas.
+
+F8 has no final database, so nothing of it was signed off. Stage times of F8: first pass 26 min; closing pass 43 min (global route and antenna repair 3 min, detailed route 22 min, antenna rounds 15 min); repair pass stopped after 2 h 30 min in its detailed route. The flow stages before the final ECO are F7's.

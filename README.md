@@ -8,7 +8,7 @@ The specification is `doc/specification.rst`, the ports and registers are in `do
 
 ## Status
 
-**Main is ahead of release 1.0 and is not signed off.** Its RTL gates each SRAM port's clock outside the cycles in which that port is selected, the cycle after them and reset, and its flow builds a clock tree balanced at the gates (`CLOCK_TREE = gates`), both to meet the locked power goal of 118 mW on the line run (release 1.0: 128.9 mW, `runs/power-p0.rst`). The bench, mutants, coverage, the formal check of the SRAM port gates and equivalence on the placed netlist pass on this RTL, and the new tree is 4.40 ns deep at ss at the tree stage against release 1.0's 6.07 ns (trial G6, `runs/tree-gates-trials.rst`). Run F6 of release 1.1 (RTL of commit 593719a, flow of commit ca928d5) went through every stage to GDS, and `make signoff SIGNOFF_ARGS=--record` on it ended **SIGNOFF FAIL**: 28 checks passed, among them power at **98.0 mW** on the line run at tt against the goal of 118 mW (SRAM figures an estimate), setup +0.074 ns and hold +0.037 ns at every corner, clocks, DRC, LVS, IR drop and antennas, and the own checks passed; the `electrical` check failed 17 of its 19 items, which were not read before that build was lost with the machine (`runs/full-pass-f6.rst`). `runs/signoff.csv` holds that failed run's figures. Run F7 (flow of commit 69fa5ca: one repair round, then a final ECO that also reads the timer's verbose worst pin) rebuilt F6's design from an empty build folder; its stages to the first repair round equal F6's, and its final ECO buffered the 14 nets over the slew limit and the SRAM output that F6's sign-off failed on capacitance (`runs/full-pass-f7.rst`). F7 did not reach sign-off: its final ECO's reroute of 15 nets took over 3 hours and was cut off by the end of its session. Run F8 (flow of commit 9026a02 and after, on F7's build folder) makes the final ECO route every net afresh (`runs/full-pass-f8.rst`): each full route took 22 to 26 minutes and closed the antennas, but left about 35 long nets over the slew limit each time, and the repair pass that follows in the same session was still in its detailed route when this README was written, so F8 has not reached sign-off either. On F8's closing-pass database, before that repair, `signoff run --only electrical` failed only its slew and capacitance items (271 slew pins at ss, 2 capacitance pins; fanout and port buffers passed). So no figure of release 1.1 is signed off. Until release 1.1 signs off, release 1.0 (commit 0bc048a) is the signed-off release. The rest of this section describes release 1.0 and then lists what is open on main.
+**Main is ahead of release 1.0 and is not signed off.** Its RTL gates each SRAM port's clock outside the cycles in which that port is selected, the cycle after them and reset, and its flow builds a clock tree balanced at the gates (`CLOCK_TREE = gates`), both to meet the locked power goal of 118 mW on the line run (release 1.0: 128.9 mW, `runs/power-p0.rst`). The bench, mutants, coverage, the formal check of the SRAM port gates and equivalence on the placed netlist pass on this RTL, and the new tree is 4.40 ns deep at ss at the tree stage against release 1.0's 6.07 ns (trial G6, `runs/tree-gates-trials.rst`). Run F6 of release 1.1 (RTL of commit 593719a, flow of commit ca928d5) went through every stage to GDS, and `make signoff SIGNOFF_ARGS=--record` on it ended **SIGNOFF FAIL**: 28 checks passed, among them power at **98.0 mW** on the line run at tt against the goal of 118 mW (SRAM figures an estimate), setup +0.074 ns and hold +0.037 ns at every corner, clocks, DRC, LVS, IR drop and antennas, and the own checks passed; the `electrical` check failed 17 of its 19 items, which were not read before that build was lost with the machine (`runs/full-pass-f6.rst`). `runs/signoff.csv` holds that failed run's figures. Run F7 (flow of commit 69fa5ca: one repair round, then a final ECO that also reads the timer's verbose worst pin) rebuilt F6's design from an empty build folder; its stages to the first repair round equal F6's, and its final ECO buffered the 14 nets over the slew limit and the SRAM output that F6's sign-off failed on capacitance (`runs/full-pass-f7.rst`). F7 did not reach sign-off: its final ECO's reroute of 15 nets took over 3 hours and was cut off by the end of its session. Run F8 (flow of commit 9026a02 and after, on F7's build folder) makes the final ECO route every net afresh (`runs/full-pass-f8.rst`): each full route took 22 to 26 minutes and closed the antennas, but left about 35 long nets over the slew limit each time, and the repair pass that follows in the same session held 2 shorts through 50 detailed-route iterations and was stopped after 2 h 30 min, so F8 has not reached sign-off either. On F8's closing-pass database, before that repair, `signoff run --only electrical` failed only its slew and capacitance items (271 slew pins at ss, 2 capacitance pins; fanout and port buffers passed). So no figure of release 1.1 is signed off. Until release 1.1 signs off, release 1.0 (commit 0bc048a) is the signed-off release. The rest of this section describes release 1.0 and then lists what is open on main.
 
 Release 1.0 is **signed off**. Run F5 (RTL of commit 25f3172, flow of commit c672641) took `hsc` to GDS on the frozen 3,665 x 2,443 um outline, and `make signoff SIGNOFF_ARGS=--record` at commit eb3dee1 ended `SIGNOFF PASS hsc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with an empty pending list and every own check passing (record: `runs/full-pass-f5.rst`; figures: `runs/signoff.csv`). **Release 1.0** is commit 0bc048a: `signoff run signoff/hsc.toml --release` on F5's routed database at commit 5c9387a ended `SIGNOFF PASS hsc: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with every recorded figure compared (`runs/full-pass-f5.rst`), and `make handoff` builds its views (`make check-handoff` and `make test-handoff` pass on them). Release 1.0 was also rebuilt from committed files: `make signoff SIGNOFF_CORES=12` from an empty build folder on a clean checkout of commit bee288a took 3 h 56 min and ended `SIGNOFF PASS hsc: 29 passed`, with `record` 17 of 17 against `runs/signoff.csv` and every own check passing, and `make handoff` and `make check-handoff` then passed on its database.
 
@@ -55,7 +55,7 @@ Open on main (release 1.1), with the run or record that shows it:
 * **Clock tree depth.** 4.40 ns at ss at the tree stage with the new tree (trial G6 on F6's placement), against about 3 ns in the specification; release 1.0's tree is about 6 ns (``clk`` 5.17 to 6.50 ns in F5's timing model). Entering nearer the channel's centre would be needed for 3 ns, and the pins are frozen. The tree's review left two medium faults open: SRAM pins behind their gates are not counted in the node shares (design review R32; two pins end 0.32 and 0.35 ns late at ss on F6's placement), and a region may span a bank row (R33).
 * **Placement.** The lanes still gather in the west half of the lane channel. An exclusive lane fence (L1) made the wire 4.3 times longer, an inclusive region (L2) is ignored by global placement, and a fence per lane (L3) stops it at its first iteration (`runs/lane-fence-trial.rst`).
 * **Register clock gating and sizing.** No further RTL gating was added: the power table shows the lanes' product gates open 92% of the line run and 523 ungated registers whose clock pins draw about 2 mW (`runs/power-p0.rst`). Power recovery by sizing at global route saved 1.2% at default activity and broke setup (trial PR1, `runs/power-recovery-trial.rst`), and was not adopted.
-* **Route time.** The repair stage's first round routes every net again, so the detailed route is done twice. F6's route step took 27 minutes at twelve threads, and its own antenna rounds, which the first round discards, over an hour; they are now skipped. The first round took 1 h 42 min in F6 and 1 h 33 min in F7, of which its three antenna rounds take most. The later rounds no longer run by default (`ECO_LAST_ROUND` is 1): in F6 they took 3 h 47 min. A detailed route in a session that read a routed database spent over an hour on 15 changed nets (F7). In F8 a full route of every net took 22 to 26 minutes and antenna rounds in the session that routed 3 to 7 minutes, but the full route leaves new slew misses each time, and the repair pass's route of 62 changed nets in the same session then held 2 shorts for over 30 iterations (more than an hour), as F7's had held one (`runs/full-pass-f8.rst`). Where those violations sit was not read; the final ECO asks for many of its buffers at the same few places 20 um beside the macros (83 in one 200 um strip at x = 1,303 um), which is the first suspect. Placing those buffers apart, or repairing the long nets before the first detailed route, is not done.
+* **Route time.** The repair stage's first round routes every net again, so the detailed route is done twice. F6's route step took 27 minutes at twelve threads, and its own antenna rounds, which the first round discards, over an hour; they are now skipped. The first round took 1 h 42 min in F6 and 1 h 33 min in F7, of which its three antenna rounds take most. The later rounds no longer run by default (`ECO_LAST_ROUND` is 1): in F6 they took 3 h 47 min. A detailed route in a session that read a routed database spent over an hour on 15 changed nets (F7). In F8 a full route of every net took 22 to 26 minutes and antenna rounds in the session that routed 3 to 7 minutes, but the full route leaves new slew misses each time, and the repair pass's route of 62 changed nets in the same session then held 2 shorts through 50 iterations (2 h 30 min, then stopped), as F7's had held one (`runs/full-pass-f8.rst`). Where those violations sit was not read; the final ECO asks for many of its buffers at the same few places 20 um beside the macros (83 in one 200 um strip at x = 1,303 um), which is the first suspect. Placing those buffers apart, or repairing the long nets before the first detailed route, is not done.
 * **CI time.** CI took 1,592 s at the last landing, against an aim of 20 minutes. Not shortened.
 * **Reset during test** (design review R20): mode `shift` holds both resets by case analysis, so a tester that pulses reset while `test_mode` is high relies on an untimed path; a capture mode with a timed synchronizer bypass is not defined.
 * **Surviving mutants**: 4 of 30, of which 4 of 20 in control, listed in `runs/bench-and-mutants.rst`; the same on the RTL with the SRAM port gates.
@@ -73,7 +73,7 @@ The locked planned size (`cells = 76000`) is a ceiling by intent, twice the requ
 | `make ci` | the test command: model self-test, the tests of the cell-list, floorplan and own sign-off scripts, the formal check of the SRAM port clock gates (`make check-gating`), `signoff run --only lock,design,bench,mutants,coverage`, the flow through detailed placement, the cell and floorplan checks on the placed database and `signoff run --early`; `.ci/run` runs it as `make -j3` |
 | `make signoff` | the flow to GDS, then `signoff run signoff/hsc.toml` and the own checks on the routed database (scan shift, four-state reset run, approved cells, hold-buffer share, utilization and floorplan); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make synth`, `floorplan`, `place`, `legal`, `cts`, `grt`, `route`, `eco`, `eco-rounds`, `eco-final`, `finish` | the flow stages, each redone only when the content of its inputs changes; `eco` is the first round of the repair after detailed routing (`flow/eco.tcl`): extraction at three corners, clock-slew, slew, capacitance, setup and hold repair, and a new global and detailed route of every net with its antenna rounds; `eco-rounds` runs the later rounds on its result (`flow/eco_rounds.tcl`), which route only the nets they change and buffer nets that go round a macro, none unless `ECO_LAST_ROUND` is set above 1; `eco-final` is the final ECO in two sessions (`flow/eco_final.tcl`, `flow/eco_close.tcl`): each buffers the nets near or over the slew limit (within a tenth, then a fifth) and the SRAM outputs over their capacitance limit, repairs hold where it misses, and routes every net afresh; the closing pass repairs antennas on its global route before its one detailed route and then runs up to four antenna rounds |
+| `make synth`, `floorplan`, `place`, `legal`, `cts`, `grt`, `route`, `eco`, `eco-rounds`, `eco-final`, `finish` | the flow stages, each redone only when the content of its inputs changes; `eco` is the first round of the repair after detailed routing (`flow/eco.tcl`): extraction at three corners, clock-slew, slew, capacitance, setup and hold repair, and a new global and detailed route of every net with its antenna rounds; `eco-rounds` runs the later rounds on its result (`flow/eco_rounds.tcl`), which route only the nets they change and buffer nets that go round a macro, none unless `ECO_LAST_ROUND` is set above 1; `eco-final` is the final ECO in two sessions (`flow/eco_final.tcl`, `flow/eco_close.tcl`): each buffers the nets near or over the slew limit (within a tenth, then a fifth) and the SRAM outputs over their capacitance limit, repairs hold where it misses, and routes every net afresh; the closing pass repairs antennas on its global route before its one detailed route, runs up to four antenna rounds, and then up to two repair passes in the same session that route only the nets they change (in F8 the first of these did not converge, see Route time) |
 | `make handoff`, `make check-handoff` | the hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF at three corners, one SDC per mode) from the routed database into `build/handoff/`, and their own check |
 | `make power-table` | the power of a sign-off run by group, unit, clock-network kind, clock gate and SRAM port (`POWER_RUN`, default `build/signoff/hsc`) |
 | `make clock-report`, `make distance-report`, `make pin-table` | the tree's insertion, port-register skew and clock slew at each corner; the longest bank paths at placement; the generated pin table of the integration notes |
