@@ -11,7 +11,7 @@ F7's final ECO rerouted 15 nets and spent 3 hours on it (``full-pass-f7.rst``): 
 First pass: route once, in one session
 --------------------------------------
 
-The first version of the stage (the loop of up to four passes in one session, commit 9026a02's parent working tree; ``make eco-final``, started 00:15; its first pass is what ``flow/eco_final.tcl`` now runs alone, the same steps in the same order) read the later rounds' database and its extraction, and buffered every net within a tenth of the slew limit (0.9 ns) and the SRAM output that the capacitance list leaves out::
+The first version of the stage (the loop of up to four passes in one session, an uncommitted version of the stage's script between commits 48980d0 and 9026a02; ``make eco-final``, started 00:15; its first pass is what ``flow/eco_final.tcl`` now runs alone, the same steps in the same order) read the later rounds' database and its extraction, and buffered every net within a tenth of the slew limit (0.9 ns) and the SRAM output that the capacitance list leaves out::
 
     [INFO FLW-0060] final ECO, in: setup -0.254 ns (TNS -0.254), hold 0.028 ns, 25 slew and 0 capacitance misses
     [INFO FLW-0085] 40 nets over the slew limit; 40 buffers.
