@@ -1,6 +1,4 @@
-# PROCEDURES OF THE FINAL ECO
-# Shared by its two sessions: the first pass on the later rounds' database (flow/eco_final.tcl) and the
-# closing pass on the first pass's result (flow/eco_close.tcl).
+# PROCEDURES OF THE FINAL ECO (flow/eco_final.tcl)
 
 # The slew buffering of the later rounds is defined in their own script, which runs its rounds when it is
 # sourced; only its procedure definitions are taken here. A file without them stops the stage.
@@ -239,10 +237,8 @@ proc buffer_macro_outputs_all {block} {
   utl::info FLW 67 "$buffers macro outputs over their capacitance limit get a buffer."
 }
 
-# SLEW MARGIN
-# A full route moves wires on every net, so a net just under the slew limit on one route can be over it on
-# the next. Nets are chosen against the design's max transition of constraints/func.sdc less a tenth, and
-# the limit is then set back; a file without that line stops the stage.
+# A summary on the global route's parasitics: the flow's figures (flow/eco_procs.tcl) and the slew pins over
+# a mark below the design's limit (constraints/func.sdc), which is set back after the count.
 proc design_slew_limit {} {
   set channel [open $::env(HSC_ROOT)/constraints/func.sdc]
   set text [read $channel]
@@ -253,16 +249,26 @@ proc design_slew_limit {} {
   return $limit
 }
 
-proc buffer_with_margin {block margin} {
+proc summary_at {tag mark} {
+  set figures [summary $tag]
   set limit [design_slew_limit]
-  set_max_transition [expr {$limit * (1.0 - $margin)}] [current_design]
-  buffer_far_loads $block
+  set_max_transition $mark [current_design]
+  set marked [sta::max_slew_violation_count]
   set_max_transition $limit [current_design]
+  utl::info FLW 95 "$tag: $marked slew pins over $mark ns."
+  return [linsert $figures end $marked]
 }
 
-# Whether anything is over a limit: the round's counts, antenna nets, or a worst pin in the verbose reports.
+# Whether a summary_at shows a slew pin over its mark or a capacitance pin over its limit, in the counts or
+# the verbose report's worst pin.
+proc over_mark {figures} {
+  lassign $figures setup hold slews caps marked
+  return [expr {$marked > 0 || $caps > 0 || [worst_violator capacitance] ne {}}]
+}
+
+# Whether anything misses: setup, hold, the round's counts, antenna nets, or a worst pin in the verbose reports.
 proc anything_over {figures} {
   lassign $figures setup hold slews caps antennas
-  return [expr {$slews > 0 || $caps > 0 || $hold < 0 || $antennas > 0
+  return [expr {$setup < 0 || $slews > 0 || $caps > 0 || $hold < 0 || $antennas > 0
     || [worst_violator slew] ne {} || [worst_violator capacitance] ne {}}]
 }

@@ -29,8 +29,7 @@ GRT_INPUTS = $(FLOW_STAMPS)/cts flow/config_route.mk flow/global_route.tcl flow/
 ROUTE_INPUTS = $(FLOW_STAMPS)/grt
 ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.tcl flow/eco_procs.tcl flow/extract.tcl flow/conb_padding.tcl
 ECO_ROUNDS_INPUTS = $(FLOW_STAMPS)/eco flow/eco_rounds.tcl flow/eco_procs.tcl flow/extract.tcl flow/conb_padding.tcl
-ECO_FINAL_INPUTS = $(FLOW_STAMPS)/eco_rounds flow/eco_final.tcl flow/eco_close.tcl flow/eco_final_procs.tcl \
-	flow/eco_rounds.tcl flow/eco_procs.tcl flow/extract.tcl flow/conb_padding.tcl
+ECO_FINAL_INPUTS = $(FLOW_STAMPS)/eco_rounds flow/eco_final.tcl flow/eco_final_procs.tcl flow/eco_rounds.tcl flow/eco_procs.tcl flow/extract.tcl flow/conb_padding.tcl
 FINISH_INPUTS = $(FLOW_STAMPS)/eco_final
 # EXTRACTION RULES
 # OpenRCX rules from the PDK, with the same RC corner at each library corner as in sign-off. The hand-off views and
@@ -105,7 +104,6 @@ eco-rounds: eco
 eco-final: eco-rounds
 	$(call staged,eco_final,rm -f $(FLOW_RESULTS)/5_2_eco_final.odb \
 		&& $(HSC_RCX_CORNERS) $(ORFS_ROUTE) RUN_SCRIPT=$(abspath flow/eco_final.tcl) RUN_LOG_NAME_STEM=5_2_eco_final run \
-		&& $(HSC_RCX_CORNERS) $(ORFS_ROUTE) RUN_SCRIPT=$(abspath flow/eco_close.tcl) RUN_LOG_NAME_STEM=5_2_eco_close run \
 		&& cp $(FLOW_RESULTS)/5_2_eco_final.odb $(FLOW_RESULTS)/5_2_route.odb \
 		&& $(ORFS_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc,$(ECO_FINAL_INPUTS))
 

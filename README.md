@@ -60,7 +60,7 @@ Open on main (release 1.1), with the run or record that shows it:
 * **Reset during test** (design review R20): mode `shift` holds both resets by case analysis, so a tester that pulses reset while `test_mode` is high relies on an untimed path; a capture mode with a timed synchronizer bypass is not defined.
 * **Surviving mutants**: 4 of 30, of which 4 of 20 in control, listed in `runs/bench-and-mutants.rst`; the same on the RTL with the SRAM port gates.
 * **Capacitance of SRAM outputs in the repair stage.** OpenSTA's capacitance violator list and count left out an SRAM output that its verbose check showed over its limit (28.17 fF against 27.56 fF on F6's first-round database). The final ECO now adds the verbose report's worst pin to each violator list, and in F7 it buffered that very pin (`runs/full-pass-f7.rst`); it reads only the worst pin, so a second pin that the list leaves out waits for the next pass, and the first round and the later rounds still read the list alone.
-* **Repeated code in the repair stage.** The final ECO's `buffer_macro_outputs_all` (`flow/eco_final_procs.tcl`) repeats the body of `buffer_macro_outputs` in `flow/eco_procs.tcl` with another pin list, its two violator loops share a pin guard, its slew buffering repeats a run of `flow/eco_rounds.tcl`, and `flow/eco_close.tcl` repeats the session preamble of the other repair scripts and the antenna loop of `route_round` (`duplicates --change` finds all of them); the final ECO also takes three procedures from `flow/eco_rounds.tcl` by parsing it. Moving them into `flow/eco_procs.tcl` changes the first round's inputs and so reruns it (1 h 33 min), which was left for a run that changes that round anyway.
+* **Repeated code in the repair stage.** The final ECO's `buffer_macro_outputs_all` (`flow/eco_final_procs.tcl`) repeats the body of `buffer_macro_outputs` in `flow/eco_procs.tcl` with another pin list, and the session preamble of `flow/eco_final.tcl` repeats that of `flow/eco.tcl` and `flow/eco_rounds.tcl` (`duplicates` lists them). Moving them into `flow/eco_procs.tcl` changes the first round's inputs and so reruns it (1 h 33 min), which was left for a run that changes that round anyway.
 * **Fanout in the flow.** The flow counts no fanout miss: in a probe session on a placed database (RTL of F6), `sta::max_fanout_violation_count` ended OpenROAD with signal 11, so the flow does not call it. The sign-off's fanout items passed on the detailed-route database.
 * **Flow timing of the clock-gate enables.** The flow's own SDC leaves `test_mode` and `scan_en` free, and clock-gate enables timed from them miss on it (release 1.0 after the repair stage: worst -0.114 ns); the sign-off modes hold both pins by case analysis.
 
@@ -73,7 +73,7 @@ The locked planned size (`cells = 76000`) is a ceiling by intent, twice the requ
 | `make ci` | the test command: model self-test, the tests of the cell-list, floorplan and own sign-off scripts, the formal check of the SRAM port clock gates (`make check-gating`), `signoff run --only lock,design,bench,mutants,coverage`, the flow through detailed placement, the cell and floorplan checks on the placed database and `signoff run --early`; `.ci/run` runs it as `make -j3` |
 | `make signoff` | the flow to GDS, then `signoff run signoff/hsc.toml` and the own checks on the routed database (scan shift, four-state reset run, approved cells, hold-buffer share, utilization and floorplan); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make synth`, `floorplan`, `place`, `legal`, `cts`, `grt`, `route`, `eco`, `eco-rounds`, `eco-final`, `finish` | the flow stages, each redone only when the content of its inputs changes; `eco` is the first round of the repair after detailed routing (`flow/eco.tcl`): extraction at three corners, clock-slew, slew, capacitance, setup and hold repair, and a new global and detailed route of every net with its antenna rounds; `eco-rounds` runs the later rounds on its result (`flow/eco_rounds.tcl`), which route only the nets they change and buffer nets that go round a macro, none unless `ECO_LAST_ROUND` is set above 1; `eco-final` is the final ECO in two sessions (`flow/eco_final.tcl`, `flow/eco_close.tcl`): each buffers the nets near or over the slew limit (within a tenth, then a fifth) and the SRAM outputs over their capacitance limit, repairs hold where it misses, and routes every net afresh; the closing pass repairs antennas on its global route before its one detailed route, runs up to four antenna rounds, and then up to two repair passes in the same session that route only the nets they change (in F8 the first of these did not converge, see Route time) |
+| `make synth`, `floorplan`, `place`, `legal`, `cts`, `grt`, `route`, `eco`, `eco-rounds`, `eco-final`, `finish` | the flow stages, each redone only when the content of its inputs changes; `eco` is the first round of the repair after detailed routing (`flow/eco.tcl`): extraction at three corners, clock-slew, slew, capacitance, setup and hold repair, and a new global and detailed route of every net with its antenna rounds; `eco-rounds` runs the later rounds on its result (`flow/eco_rounds.tcl`), which route only the nets they change and buffer nets that go round a macro, none unless `ECO_LAST_ROUND` is set above 1; `eco-final` is the final ECO (`flow/eco_final.tcl`), in one session: every net loses its wires and is routed globally afresh, slew, capacitance, setup and hold are repaired on that global route's parasitics (slew at two fifths of margin, up to three passes, each followed by a new global route), antennas are repaired on the global route, every net is routed in detail once with up to four antenna rounds, and up to two repair passes follow in the same session on the extraction, each routing only the nets it changes |
 | `make handoff`, `make check-handoff` | the hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF at three corners, one SDC per mode) from the routed database into `build/handoff/`, and their own check |
 | `make power-table` | the power of a sign-off run by group, unit, clock-network kind, clock gate and SRAM port (`POWER_RUN`, default `build/signoff/hsc`) |
 | `make clock-report`, `make distance-report`, `make pin-table` | the tree's insertion, port-register skew and clock slew at each corner; the longest bank paths at placement; the generated pin table of the integration notes |
