@@ -49,8 +49,8 @@ GATE_TREE_KINDS = ["trunk and hub", "branches and nodes", "delay buffers (chains
                    "clock gates", "leaf buffers", "repair buffers on clock nets", "other cells with a clock output"]
 GATE_TREE_ENTRY = re.compile(r"p?clk_entry\d+$")
 
-# Cells of the repair stages, in either tree
-REPAIR_NAME = re.compile(r"(clock_pin_slew|place|wire|hold|rebuffer|split|clone|load_slew|routed_slew|macro_output"
+# Cells of the repair stages, in either tree (final_slew: the final ECO's buffer round a macro)
+REPAIR_NAME = re.compile(r"(clock_pin_slew|place|wire|hold|rebuffer|split|clone|load_slew|routed_slew|final_slew|macro_output"
                          r"|max_cap|max_length|input|output)\d+$")
 SYNTH_NAME = re.compile(r"_\d+_(_\d+)?$")
 COPY = re.compile(r"_copy\d+$")

@@ -468,5 +468,16 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 in mode
      -
      -
      - full-pass-f8.rst
+   * - F9
+     - 593719a
+     - F7's build folder, final ECO in one session (flow 5cff164): repair on a new global route before the one detailed route (three repair passes, setup and hold, antennas on the global route), full route 22.6 min, four antenna rounds, 21 slew pins left on 3 nets; its repair pass buffered those nets round the macro and routed 533 nets again (19.7 min) to no miss at the flow's corners; stage 79 min; sign-off: see full-pass-f9.rst
+     - +0.137 (final ECO, flow SDC)
+     - 0
+     - +0.036
+     -
+     - 0 antenna nets; no detailed-route violation
+     -
+     -
+     - full-pass-f9.rst
 
 Synthesized counts include the ten macros. P2 was run with its own build folder on the recipe of S2 before the multiplier was rebalanced.
