@@ -2,13 +2,37 @@
 
 Burdock-HSC is the hyperspectral block compressor of a small-satellite pushbroom imager. It takes blocks of 64 pixels by 64 bands of 12-bit samples from the frame-buffer controller, extracts up to 16 pixels by an orthogonal-projection transform, and sends the centroid, the selected pixels' spectra and the projection coefficients as Golomb-Rice codes to the downlink packetizer. It is one flat block, `hsc`, on sky130hd at 80 MHz, with ten SRAM macros in an L-shaped outline and only the approved cell list.
 
-![Routed layout of run F5: macros grey, cells blue, met1 to met4 in light colours, the notch hatched](runs/route.png)
+![Routed layout of run F9: macros grey, cells blue, met1 to met4 in light colours, the notch hatched](runs/route.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, the plan review is `doc/design_review.rst` and the integration notes are `doc/integration.rst`.
 
 ## Status
 
-**Main is ahead of release 1.0 and is not signed off.** Its RTL gates each SRAM port's clock outside the cycles in which that port is selected, the cycle after them and reset, and its flow builds a clock tree balanced at the gates (`CLOCK_TREE = gates`), both to meet the locked power goal of 118 mW on the line run (release 1.0: 128.9 mW, `runs/power-p0.rst`). The bench, mutants, coverage, the formal check of the SRAM port gates and equivalence on the placed netlist pass on this RTL, and the new tree is 4.40 ns deep at ss at the tree stage against release 1.0's 6.07 ns (trial G6, `runs/tree-gates-trials.rst`). Run F6 of release 1.1 (RTL of commit 593719a, flow of commit ca928d5) went through every stage to GDS, and `make signoff SIGNOFF_ARGS=--record` on it ended **SIGNOFF FAIL**: 28 checks passed, among them power at **98.0 mW** on the line run at tt against the goal of 118 mW (SRAM figures an estimate), setup +0.074 ns and hold +0.037 ns at every corner, clocks, DRC, LVS, IR drop and antennas, and the own checks passed; the `electrical` check failed 17 of its 19 items, which were not read before that build was lost with the machine (`runs/full-pass-f6.rst`). `runs/signoff.csv` holds that failed run's figures. Run F7 (flow of commit 69fa5ca: one repair round, then a final ECO that also reads the timer's verbose worst pin) rebuilt F6's design from an empty build folder; its stages to the first repair round equal F6's, and its final ECO buffered the 14 nets over the slew limit and the SRAM output that F6's sign-off failed on capacitance (`runs/full-pass-f7.rst`). F7 did not reach sign-off: its final ECO's reroute of 15 nets took over 3 hours and was cut off by the end of its session. Run F8 (flow of commit 9026a02 and after, on F7's build folder) makes the final ECO route every net afresh (`runs/full-pass-f8.rst`): each full route took 22 to 26 minutes and closed the antennas, but left about 35 long nets over the slew limit each time, and the repair pass that follows in the same session held 2 shorts through 50 detailed-route iterations and was stopped after 2 h 30 min, so F8 has not reached sign-off either. On F8's closing-pass database, before that repair, `signoff run --only electrical` failed only its slew and capacitance items (271 slew pins at ss, 2 capacitance pins; fanout and port buffers passed). So no figure of release 1.1 is signed off. Until release 1.1 signs off, release 1.0 (commit 0bc048a) is the signed-off release. The rest of this section describes release 1.0 and then lists what is open on main.
+**Main is ahead of release 1.0; its design signs off at 98.3 mW, and release 1.1 is not yet declared.** Its RTL gates each SRAM port's clock outside the cycles in which that port is selected, the cycle after them and reset, and its flow builds a clock tree balanced at the gates (`CLOCK_TREE = gates`), both to meet the locked power goal of 118 mW on the line run (release 1.0: 128.9 mW, `runs/power-p0.rst`). Run F9 (RTL of commit 593719a, flow of commit 5cff164, on F7's build folder for the stages before the final ECO) went to GDS, and `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12` on it ended **`SIGNOFF PASS hsc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`**, with every own check passing and `make handoff` and `make check-handoff` passing on its database (`runs/full-pass-f9.rst`; figures in `runs/signoff.csv`, from commit 34863fd). Its power is **98.33 mW** on the line run's activity at tt against the goal of 118 mW (SRAM figures an estimate from the typical-only model). What closed it is a final ECO that repairs slew, capacitance, setup and hold on a new global route before its one detailed route, and after that route buffers the few nets that go round a bank row: runs F6 to F8 had not closed the slew limit (F8: 262 pins over it after its last full route). `signoff run signoff/hsc.toml --release` on F9's database: see the open item on sign-off of release 1.1. The rebuild of release 1.1 from a clean checkout and an empty build folder has not been run, so until it and the release run pass, release 1.0 (commit 0bc048a) is the signed-off release that is handed over. The rest of this section gives release 1.1's figures beside release 1.0's, describes release 1.0 and then lists what is open on main.
+
+| figure | release 1.0 (F5) | main (F9) |
+|---|---|---|
+| sign-off | SIGNOFF PASS, 29 passed; `--release` 30 passed | SIGNOFF PASS, 29 passed (`--record`) |
+| power at tt, line run | 128.85 mW | 98.33 mW (goal at most 118) |
+| of it: macros (estimate) | 73.16 mW | 48.22 mW |
+| clock network | 23.23 mW | 17.58 mW |
+| combinational | 20.53 mW | 20.51 mW |
+| sequential | 11.93 mW | 12.03 mW |
+| leakage | 0.17 mW (apart) | 0.17 mW (within the groups) |
+| `clk` tree, clock pin to registers, ss | 5.17 to 6.50 ns | 3.91 to 4.55 ns (hand-off models) |
+| port-register skew; clock-pin slew | 0.414 ns at ss; 131.1 ps (F5 table below) | 0.172 ns and 107 ps (the sign-off's `port_skew_ns` and `clock_slew_ps`); mean `clk` arrival at ss 4.34 ns |
+| clock buffers | 3,247 `branch_delay` clkbuf_2 and 474 clkbuf_16 register buffers among them | 2,007 clock cells: 759 clkbuf_2 delay buffers, 696 leaf buffers, 312 clock gates, 186 trunk and distribution buffers |
+| setup, worst (ss, func) | +0.109 ns | +0.136 ns |
+| hold, worst | +0.023 ns (ff) | +0.036 ns (ff) |
+| slew, capacitance, fanout | none over | none over (19 of 19 items) |
+| cells: synthesized, final netlist | 35,467; 46,708 | 35,522; 43,487 |
+| cell area | 489,686 um2 | 464,265 um2 |
+| hold buffers | 1.14% (1,111) | 0.90% (827) |
+| wire | 2,846,340 um | 2,909,810 um |
+| static IR drop | 0.52% | 0.43% (7.8 mV) |
+| DRC, LVS, antennas | clean | clean (DRC 3 of 3, LVS 11 of 11), no antenna net |
+
+Stage times of F9 at twelve threads: final ECO 79 min (global route and three repair passes on it 9.5 min, setup and hold 2.2 min, antennas on the global route 0.9 min, detailed route 22.6 min, four antenna rounds 22.7 min, extraction 1.5 min, one repair pass after the detailed route 19.7 min), filler and finishing about 5 min, `make signoff` 43 min (DRC 40 min of it). The stages before the final ECO are F7's: synthesis to global route about 35 min at eight threads, detailed route 27 min and the repair stage's first round 1 h 33 min at twelve. Release 1.0's times are below.
 
 Release 1.0 is **signed off**. Run F5 (RTL of commit 25f3172, flow of commit c672641) took `hsc` to GDS on the frozen 3,665 x 2,443 um outline, and `make signoff SIGNOFF_ARGS=--record` at commit eb3dee1 ended `SIGNOFF PASS hsc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with an empty pending list and every own check passing (record: `runs/full-pass-f5.rst`; figures: `runs/signoff.csv`). **Release 1.0** is commit 0bc048a: `signoff run signoff/hsc.toml --release` on F5's routed database at commit 5c9387a ended `SIGNOFF PASS hsc: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with every recorded figure compared (`runs/full-pass-f5.rst`), and `make handoff` builds its views (`make check-handoff` and `make test-handoff` pass on them). Release 1.0 was also rebuilt from committed files: `make signoff SIGNOFF_CORES=12` from an empty build folder on a clean checkout of commit bee288a took 3 h 56 min and ended `SIGNOFF PASS hsc: 29 passed`, with `record` 17 of 17 against `runs/signoff.csv` and every own check passing, and `make handoff` and `make check-handoff` then passed on its database.
 
@@ -45,17 +69,17 @@ The SRAMs have a typical-only Liberty, so every timing figure that crosses a mac
 | scan | eight chains | 7 x 779-780 + 76, shift simulation passes | 7 x 791-792 + 76, passes | 7 x 791-792 + 76 (5,618 flops), shift simulation passes |
 | four-state reset | no unknown control output after reset | pass | pass | pass |
 
-F2's and F3's figures are in their records. The F5 column, the picture above and the views of `make handoff` come from the build of commit c672641 (flow) signed off at commit eb3dee1; `runs/signoff.csv` holds F5's record.
+F2's and F3's figures are in their records. The F5 column comes from the build of commit c672641 (flow) signed off at commit eb3dee1, and release 1.0's views from `make handoff` on that build. The picture at the top and `runs/signoff.csv` are now F9's (commit 34863fd); F5's record is in `runs/full-pass-f5.rst` and in `runs/signoff.csv` at commit 5c9387a.
 
 Flow times of F5 on eight threads: repair stage, first round 1 h 26 min (every net routed again: 36 min of detailed routing after 4 min of pin access, three antenna rounds); later rounds 59 min (round 2: 1,338 nets routed again, 34 min; round 3: 198 nets, 25 min); filler, finishing and GDS 6 min. Synthesis to detailed route were kept from F2 and F3 (3, 27, 9, 11 and 100 min). The recorded sign-off run took 55 minutes at 12 jobs (DRC 52 minutes of it).
 
 Open on main (release 1.1), with the run or record that shows it:
 
-* **Sign-off of release 1.1.** Neither F7 nor F8 has reached sign-off (`runs/full-pass-f7.rst`, `runs/full-pass-f8.rst`). F6's `make signoff` failed `electrical` on 17 of 19 items while the flow's final ECO counted no slew or capacitance miss at its corners (`runs/full-pass-f6.rst`); on F8's closing-pass database the same check failed only on slew and capacitance (10 items: five per mode), with fanout and the port buffers passing, and it found a cell output over its capacitance limit that the flow's count left out. Then `signoff run --release` and `make signoff` on a clean checkout. Earlier on F6 the first round's database drew 97.8 mW (P1, `runs/power-p1.rst`). A clean checkout of commit e128d8b rebuilt F6 at three threads to the global route with databases identical to those of F6 at eight, and one of commit ca928d5 rebuilt its detailed route at twelve threads identical to F6's.
+* **Sign-off of release 1.1.** F9's database signs off (`runs/full-pass-f9.rst`). Open: `signoff run signoff/hsc.toml --release` on it (started after the recorded run, verdict in the F9 record), and `make signoff` from a clean checkout and an empty build folder, which now takes the whole flow with the repair stage's first round and the final ECO (about 4 h 30 min before sign-off). Until both pass, release 1.0 is the release that is handed over.
 * **Clock tree depth.** 4.40 ns at ss at the tree stage with the new tree (trial G6 on F6's placement), against about 3 ns in the specification; release 1.0's tree is about 6 ns (``clk`` 5.17 to 6.50 ns in F5's timing model). Entering nearer the channel's centre would be needed for 3 ns, and the pins are frozen. The tree's review left two medium faults open: SRAM pins behind their gates are not counted in the node shares (design review R32; two pins end 0.32 and 0.35 ns late at ss on F6's placement), and a region may span a bank row (R33).
 * **Placement.** The lanes still gather in the west half of the lane channel. An exclusive lane fence (L1) made the wire 4.3 times longer, an inclusive region (L2) is ignored by global placement, and a fence per lane (L3) stops it at its first iteration (`runs/lane-fence-trial.rst`).
 * **Register clock gating and sizing.** No further RTL gating was added: the power table shows the lanes' product gates open 92% of the line run and 523 ungated registers whose clock pins draw about 2 mW (`runs/power-p0.rst`). Power recovery by sizing at global route saved 1.2% at default activity and broke setup (trial PR1, `runs/power-recovery-trial.rst`), and was not adopted.
-* **Route time.** The repair stage's first round routes every net again, so the detailed route is done twice. F6's route step took 27 minutes at twelve threads, and its own antenna rounds, which the first round discards, over an hour; they are now skipped. The first round took 1 h 42 min in F6 and 1 h 33 min in F7, of which its three antenna rounds take most. The later rounds no longer run by default (`ECO_LAST_ROUND` is 1): in F6 they took 3 h 47 min. A detailed route in a session that read a routed database spent over an hour on 15 changed nets (F7). In F8 a full route of every net took 22 to 26 minutes and antenna rounds in the session that routed 3 to 7 minutes, but the full route leaves new slew misses each time, and the repair pass's route of 62 changed nets in the same session then held 2 shorts through 50 iterations (2 h 30 min, then stopped), as F7's had held one (`runs/full-pass-f8.rst`). Where those violations sit was not read; the final ECO asks for many of its buffers at the same few places 20 um beside the macros (83 in one 200 um strip at x = 1,303 um), which is the first suspect. Placing those buffers apart, or repairing the long nets before the first detailed route, is not done.
+* **Route time.** The repair stage's first round still routes every net again after the detailed route (1 h 33 min in F7), and the final ECO routes every net once more (79 min in F9), so the design is routed in detail three times. The final ECO's repair on the global route (`flow/eco_final.tcl`) is what the global-route step itself could do before the first detailed route; moving it there, and dropping the first round, is not done, since it reruns every stage from the global route.
 * **CI time.** CI took 1,592 s at the last landing, against an aim of 20 minutes. Not shortened.
 * **Reset during test** (design review R20): mode `shift` holds both resets by case analysis, so a tester that pulses reset while `test_mode` is high relies on an untimed path; a capture mode with a timed synchronizer bypass is not defined.
 * **Surviving mutants**: 4 of 30, of which 4 of 20 in control, listed in `runs/bench-and-mutants.rst`; the same on the RTL with the SRAM port gates.
