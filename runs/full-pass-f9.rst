@@ -93,3 +93,13 @@ total         128.85           98.33
 ============  ===============  ===========
 
 Leakage (0.17 mW) is counted within the groups here, and was listed apart in release 1.0's table. In the clock group the 759 clkbuf_2 delay buffers of the gate-balanced tree draw 2.34 mW (release 1.0: 3,247 ``branch_delay`` clkbuf_2, 5.48 mW), and the 696 leaf buffers 5.99 mW.
+
+Release run
+-----------
+
+``signoff run signoff/hsc.toml --release -j 12 --out build/signoff/release`` on the same database at commit 88540df (10:35 to 12:07) ended::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS hsc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with ``drc`` 3 of 3 (2,646 s) and ``lvs`` 11 of 11 (1,555 s). Not run: ``make signoff`` from a clean checkout and an empty build folder.

@@ -8,11 +8,11 @@ The specification is `doc/specification.rst`, the ports and registers are in `do
 
 ## Status
 
-**Main is ahead of release 1.0; its design signs off at 98.3 mW, and release 1.1 is not yet declared.** Its RTL gates each SRAM port's clock outside the cycles in which that port is selected, the cycle after them and reset, and its flow builds a clock tree balanced at the gates (`CLOCK_TREE = gates`), both to meet the locked power goal of 118 mW on the line run (release 1.0: 128.9 mW, `runs/power-p0.rst`). Run F9 (RTL of commit 593719a, flow of commit 5cff164, on F7's build folder for the stages before the final ECO) went to GDS, and `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12` on it ended **`SIGNOFF PASS hsc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`**, with every own check passing and `make handoff` and `make check-handoff` passing on its database (`runs/full-pass-f9.rst`; figures in `runs/signoff.csv`, from commit 34863fd). Its power is **98.33 mW** on the line run's activity at tt against the goal of 118 mW (SRAM figures an estimate from the typical-only model). What closed it is a final ECO that repairs slew, capacitance, setup and hold on a new global route before its one detailed route, and after that route buffers the few nets that go round a bank row: runs F6 to F8 had not closed the slew limit (F8: 262 pins over it after its last full route). `signoff run signoff/hsc.toml --release` on F9's database: see the open item on sign-off of release 1.1. The rebuild of release 1.1 from a clean checkout and an empty build folder has not been run, so until it and the release run pass, release 1.0 (commit 0bc048a) is the signed-off release that is handed over. The rest of this section gives release 1.1's figures beside release 1.0's, describes release 1.0 and then lists what is open on main.
+**Main is ahead of release 1.0; its design signs off at 98.3 mW, and release 1.1 is not yet declared.** Its RTL gates each SRAM port's clock outside the cycles in which that port is selected, the cycle after them and reset, and its flow builds a clock tree balanced at the gates (`CLOCK_TREE = gates`), both to meet the locked power goal of 118 mW on the line run (release 1.0: 128.9 mW, `runs/power-p0.rst`). Run F9 (RTL of commit 593719a, flow of commit 5cff164, on F7's build folder for the stages before the final ECO) went to GDS, and `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12` on it ended **`SIGNOFF PASS hsc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`**, with every own check passing and `make handoff` and `make check-handoff` passing on its database (`runs/full-pass-f9.rst`; figures in `runs/signoff.csv`, from commit 34863fd). Its power is **98.33 mW** on the line run's activity at tt against the goal of 118 mW (SRAM figures an estimate from the typical-only model). What closed it is a final ECO that repairs slew, capacitance, setup and hold on a new global route before its one detailed route, and after that route buffers the few nets that go round a bank row: runs F6 to F8 had not closed the slew limit (F8: 262 pins over it after its last full route). `signoff run signoff/hsc.toml --release` on F9's database at commit 88540df then ended `SIGNOFF PASS hsc: 30 passed; not applicable: frozen, rebuilt, levels, faults` (`record` 17 of 17). The rebuild of release 1.1 from a clean checkout and an empty build folder has not been run, so until it passes, release 1.0 (commit 0bc048a) is the signed-off release that is handed over. The rest of this section gives release 1.1's figures beside release 1.0's, describes release 1.0 and then lists what is open on main.
 
 | figure | release 1.0 (F5) | main (F9) |
 |---|---|---|
-| sign-off | SIGNOFF PASS, 29 passed; `--release` 30 passed | SIGNOFF PASS, 29 passed (`--record`) |
+| sign-off | SIGNOFF PASS, 29 passed; `--release` 30 passed | SIGNOFF PASS, 29 passed (`--record`); `--release` 30 passed |
 | power at tt, line run | 128.85 mW | 98.33 mW (goal at most 118) |
 | of it: macros (estimate) | 73.16 mW | 48.22 mW |
 | clock network | 23.23 mW | 17.58 mW |
@@ -75,7 +75,7 @@ Flow times of F5 on eight threads: repair stage, first round 1 h 26 min (every n
 
 Open on main (release 1.1), with the run or record that shows it:
 
-* **Sign-off of release 1.1.** F9's database signs off (`runs/full-pass-f9.rst`). Open: `signoff run signoff/hsc.toml --release` on it (started after the recorded run, verdict in the F9 record), and `make signoff` from a clean checkout and an empty build folder, which now takes the whole flow with the repair stage's first round and the final ECO (about 4 h 30 min before sign-off). Until both pass, release 1.0 is the release that is handed over.
+* **Sign-off of release 1.1.** F9's database signs off (`runs/full-pass-f9.rst`). Its release run passed (30 passed). Open: `make signoff` from a clean checkout and an empty build folder, which now takes the whole flow with the repair stage's first round and the final ECO (about 4 h 30 min before sign-off). Until it passes, release 1.0 is the release that is handed over.
 * **Clock tree depth.** 4.40 ns at ss at the tree stage with the new tree (trial G6 on F6's placement), against about 3 ns in the specification; release 1.0's tree is about 6 ns (``clk`` 5.17 to 6.50 ns in F5's timing model). Entering nearer the channel's centre would be needed for 3 ns, and the pins are frozen. The tree's review left two medium faults open: SRAM pins behind their gates are not counted in the node shares (design review R32; two pins end 0.32 and 0.35 ns late at ss on F6's placement), and a region may span a bank row (R33).
 * **Placement.** The lanes still gather in the west half of the lane channel. An exclusive lane fence (L1) made the wire 4.3 times longer, an inclusive region (L2) is ignored by global placement, and a fence per lane (L3) stops it at its first iteration (`runs/lane-fence-trial.rst`).
 * **Register clock gating and sizing.** No further RTL gating was added: the power table shows the lanes' product gates open 92% of the line run and 523 ungated registers whose clock pins draw about 2 mW (`runs/power-p0.rst`). Power recovery by sizing at global route saved 1.2% at default activity and broke setup (trial PR1, `runs/power-recovery-trial.rst`), and was not adopted.
