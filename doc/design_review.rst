@@ -2,7 +2,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it. Each finding below has its failing case, the fix that the specification now carries, and the test or run that covers it. R11 to R14 come from a second review of the plan and the specification, made in the same way. R15 to R22 come from a review of the clock tree and floorplan of the frozen outline, made on the specification and the change before the long routing run. R23 and R24 come from probes of run F4's routed database, which listed the nets over the slew and capacitance limits with their drivers, loads and parasitics. R25 to R31 come from a review of the SRAM port clock gates, made on the requirements, the specification and the change before the long run of release 1.1 (R30 and R31 predate the change). R32 to R39 come from a review of the clock tree balanced at the gates, made in the same way on the tree's trial record and hooks, before its first detailed route.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. Each finding below has its failing case, the fix that the specification now carries, and the test or run that covers it. R11 to R14 come from a second review of the plan and the specification, made in the same way. R15 to R22 come from a review of the clock tree and floorplan of the frozen outline, made on the specification and the change before the long routing run. R23 and R24 come from probes of run F4's routed database, which listed the nets over the slew and capacitance limits with their drivers, loads and parasitics. R25 to R31 come from a review of the SRAM port clock gates, made on the requirements, the specification and the change before the long run of release 1.1 (R30 and R31 predate the change). R32 to R39 come from a review of the clock tree balanced at the gates, made in the same way on the tree's trial record and hooks, before its first detailed route. R40 and R41 come from simulation probes of a reset of one side with a slow or stopped clock on the other, and from a reading of the interface against the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +79,7 @@ The plan was reviewed against the requirements before any design work, by workin
      - The ``pclk`` flops form one chain of their own, and the ``clk`` flops are balanced over the other seven, so no chain crosses domains.
      - The floorplan and scan check in CI on the placed design.
    * - R14
-     - ``rst_n`` alone just after the core acknowledges a status request. The APB side may capture the held copy until its synchronizer shows the acknowledge low, up to 60 ns later, while the core reloads the copy once its own synchronizer sees the request again, 62.5 ns after the reset at the shortest. ``presetn`` alone is the mirror case for the configuration, with 55 ns to spare.
+     - ``rst_n`` alone just after the core acknowledges a status request. The APB side may capture the held copy until its synchronizer shows the acknowledge low, up to 60 ns later at a 20 ns ``pclk``, while the core reloads the copy once its own synchronizer sees the request again, 62.5 ns after the reset at the shortest. ``presetn`` alone is the mirror case for the configuration, with 55 ns to spare.
      - minor
      - After its own reset each side loads no held copy until its guard counter has run out (16 ``clk`` or 8 ``pclk`` cycles), as it already raised no request before then. The held copies keep no reset.
      - RTL assertions that every capture takes a copy stable over the two previous edges of the capturing clock, with reset pulses at the capture edges in the ``apb_reset`` and ``core_reset`` runs.
@@ -208,3 +208,13 @@ The plan was reviewed against the requirements before any design work, by workin
      - minor
      - The claim is qualified as a placement figure.
      - The sign-off ``clocks`` check on the routed database.
+   * - R40
+     - ``rst_n`` alone with ``pclk`` slower than about 13.3 MHz, or stopped across the reset and started again after the core's guard. The APB side can capture the copy held from before the reset up to 3 ``pclk`` periods after the pin falls, while the core reloads it 225 ns after the fall at the earliest, so STATUS can read BUSY and BLOCKS torn. ``presetn`` alone with ``clk`` stopped is the mirror case for the configuration snapshot.
+     - serious
+     - The integration notes limit ``pclk`` to 25 to 50 MHz and ask both clocks to run from the fall of a reset of one side until 1 us after it rises. The specification gives the crossing bounds over that range, so the copy is reloaded at least 105 ns after its last capture.
+     - Not covered by a run. The bench runs ``pclk`` at 20 ns only and never stops a clock.
+   * - R41
+     - The interface said that STATUS lags the core by a few ``pclk`` cycles, while the four-phase round trip allows up to 12 ``pclk`` and 8 ``clk`` cycles, and BLOCKS counts a ``dl_last`` up to two ``clk`` cycles after it transfers. It did not say what STATUS shows while the core is in reset, nor whether BUSY covers a block that waits for a fetch response or for the downlink.
+     - minor
+     - The interface gives the lag bound, the copy kept through a core reset, and BUSY from the block's start until its last word is sent, as the RTL does.
+     - The bench's register checks read STATUS 24 ``pclk`` cycles after each checked event. No run measures the lag bound.

@@ -29,7 +29,7 @@ Ports
      - in
      - 1
      - 
-     - APB clock, 50 MHz, asynchronous to ``clk``
+     - APB clock, 25 to 50 MHz, asynchronous to ``clk``
    * - ``presetn``
      - in
      - 1
@@ -221,7 +221,7 @@ The APB slave has no wait states in normal operation. ``apb_pready`` is high in 
      - STATUS
      - RO
      - 0x0000_0000
-     - [0] BUSY: a block is in the transform or the coder; [31:16] BLOCKS: blocks whose last word has been sent, modulo 65,536
+     - [0] BUSY: a block has started and its last word has not been sent; [31:16] BLOCKS: blocks whose last word has been sent, modulo 65,536
    * - 0x10
      - ID
      - RO
@@ -235,7 +235,7 @@ Configuration outcome
 
 A block uses the CTRL, PIXELS and WIDTH values of the snapshot taken at its start. The APB side takes the snapshot at the ``pclk`` edge at which it first sees the synchronized request. A write whose access phase completes at an earlier edge is in the snapshot. A write that completes at that edge or later is not, and reaches the next block. The header of each block carries the p and W that the block used.
 
-STATUS is the latest copy received from the core, so it lags the core by up to a few ``pclk`` cycles. After ``rst_n`` alone BLOCKS restarts from 0.
+STATUS is the latest copy received from the core, so it lags the core by up to 12 ``pclk`` and 10 ``clk`` cycles. While the core is in reset, and until its first copy after the reset arrives, STATUS keeps the last copy received. After ``rst_n`` alone BLOCKS restarts from 0.
 
 Shared resources
 ================

@@ -313,7 +313,7 @@ Every multi-bit crossing is a four-phase request and acknowledge that carries a 
 
 A requester raises a request only while it sees the acknowledge low, and a responder loads its held copy only when it first sees the request, so in normal operation a held copy stands still from well before the capture edge until the request falls.
 
-After its own reset ends, each side waits before it raises a request or loads a held copy: 16 ``clk`` cycles on the core side and 8 ``pclk`` cycles on the APB side, counted by one guard counter per side. The reset has returned that side's half of both handshakes to idle, while the other side may still hold an acknowledge from before the reset, or still be capturing the copy that this side held. The bounds below count from the fall of the reset pin. A synchronizer shows a change within three periods of its clock (two stages, and one more when the change meets a sampling edge). A reset pin is low for at least 12.5 ns, and the reset synchronizer releases at the second edge after the pin rises.
+After its own reset ends, each side waits before it raises a request or loads a held copy: 16 ``clk`` cycles on the core side and 8 ``pclk`` cycles on the APB side, counted by one guard counter per side. The reset has returned that side's half of both handshakes to idle, while the other side may still hold an acknowledge from before the reset, or still be capturing the copy that this side held. The bounds below count from the fall of the reset pin and hold for any ``pclk`` period from 20 to 40 ns, with both clocks running. A synchronizer shows a change within three periods of its clock (two stages, and one more when the change meets a sampling edge). A reset pin is low for at least 12.5 ns, and the reset synchronizer releases at the second edge after the pin rises.
 
 .. list-table:: Crossings after a reset of one domain
    :header-rows: 1
@@ -323,15 +323,15 @@ After its own reset ends, each side waits before it raises a request or loads a 
      - other side's old acknowledge seen low here
      - first request or load here
    * - ``rst_n``
-     - 60 ns (3 ``pclk``)
-     - 117.5 ns (4 ``pclk`` + 3 ``clk``)
+     - 120 ns (3 ``pclk`` at 40 ns)
+     - 197.5 ns (4 ``pclk`` + 3 ``clk``)
      - 225 ns (12.5 + 12.5 + 16 x 12.5)
    * - ``presetn``
      - 37.5 ns (3 ``clk``)
-     - 110 ns (4 ``clk`` + 3 ``pclk``)
-     - 192.5 ns (12.5 + 20 + 8 x 20)
+     - 110 to 170 ns (4 ``clk`` + 3 ``pclk``)
+     - 192.5 to 372.5 ns (12.5 + 9 ``pclk``)
 
-The held copy is therefore reloaded at least 155 ns after its last capture, and a new request never meets an acknowledge from before the reset. Without the wait on the load, the status copy after ``rst_n`` could be reloaded 62.5 ns after the reset, 2.5 ns after the last capture that the table allows (design review R14). Assertions in ``hsc_apb_regs`` check in simulation that at every capture edge the held copy has been stable over the two previous edges of the capturing clock.
+The held copy is therefore reloaded at least 105 ns after its last capture, and a new request never meets an acknowledge from before the reset. Without the wait on the load, the status copy after ``rst_n`` could be reloaded 62.5 ns after the reset, before the last capture that the table allows (design review R14). Assertions in ``hsc_apb_regs`` check in simulation that at every capture edge the held copy has been stable over the two previous edges of the capturing clock.
 
 Every crossing and both raw resets are bounded by one core period (12.5 ns).
 
@@ -343,7 +343,7 @@ Each reset has a synchronizer (``hsc_reset_sync``) in its own domain, with async
 * **rst_n alone** returns the whole core to its reset state. The block under way is abandoned, the block index returns to 0, and the core's half of both handshakes returns to idle. While rst_n is low, ``fetch_req_valid``, ``fetch_rready`` and ``dl_valid`` are low. The frame-buffer controller's fetch channel and the downlink packetizer are reset by rst_n with the compressor, which drops their outstanding responses and open packet. After release the core requests a configuration snapshot and, if ENABLE is set, starts block 0.
 * **presetn alone** returns CTRL, PIXELS and WIDTH to their reset values and the APB half of both handshakes to idle. While presetn is low, ``apb_pready`` is low. A block under way continues under its record. The core's pending configuration request is answered after release with the reset values, and the APB side then requests a fresh status.
 
-Neither reset alone can leave the two halves of a handshake disagreeing, because each side returns to idle and the four-phase protocol restarts from idle on both.
+Neither reset alone can leave the two halves of a handshake disagreeing while both clocks run, because each side returns to idle and the four-phase protocol restarts from idle on both.
 
 Modes and scan
 --------------

@@ -81,6 +81,7 @@ Open on main (release 1.1), with the run or record that shows it:
 * **Register clock gating and sizing.** No further RTL gating was added: the power table shows the lanes' product gates open 92% of the line run and 523 ungated registers whose clock pins draw about 2 mW (`runs/power-p0.rst`). Power recovery by sizing at global route saved 1.2% at default activity and broke setup (trial PR1, `runs/power-recovery-trial.rst`), and was not adopted.
 * **Route time.** The repair stage's first round still routes every net again after the detailed route (1 h 33 min in F7), and the final ECO routes every net once more (79 min in F9), so the design is routed in detail three times. The final ECO's repair on the global route (`flow/eco_final.tcl`) is what the global-route step itself could do before the first detailed route; moving it there, and dropping the first round, is not done, since it reruns every stage from the global route.
 * **CI time.** CI took 1,592 s at the last landing, against an aim of 20 minutes. Not shortened.
+* **Clocks around a reset of one side** (design review R40): the bounds of the status and configuration crossings after a reset of one side hold for a `pclk` of 25 to 50 MHz with both clocks running from the fall of that reset until 1 us after it rises, and the integration notes state that limit. The bench runs `pclk` at 20 ns only and never stops a clock, so no run of the project covers a slower or stopped clock.
 * **Reset during test** (design review R20): mode `shift` holds both resets by case analysis, so a tester that pulses reset while `test_mode` is high relies on an untimed path; a capture mode with a timed synchronizer bypass is not defined.
 * **Surviving mutants**: 4 of 30, of which 4 of 20 in control, listed in `runs/bench-and-mutants.rst`; the same on the RTL with the SRAM port gates.
 * **Capacitance of SRAM outputs in the repair stage.** OpenSTA's capacitance violator list and count left out an SRAM output that its verbose check showed over its limit (28.17 fF against 27.56 fF on F6's first-round database). The final ECO now adds the verbose report's worst pin to each violator list, and in F7 it buffered that very pin (`runs/full-pass-f7.rst`); it reads only the worst pin, so a second pin that the list leaves out waits for the next pass, and the first round and the later rounds still read the list alone.
