@@ -479,5 +479,16 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 in mode
      -
      -
      - full-pass-f9.rst
+   * - F10
+     - 593719a
+     - F9 rebuilt by ``make signoff SIGNOFF_CORES=12`` from an empty build folder on a clean checkout of commit 624a07b: every stage from synthesis, the same figures as F9 at every step; SIGNOFF PASS (29 passed, ``record`` 17 of 17), own checks, ``make handoff`` and ``make check-handoff`` pass; 2 h 38 min in all
+     - +0.137 (final ECO, flow SDC); +0.136 at sign-off
+     - 0
+     - +0.036
+     -
+     - 0 antenna nets; DRC 3 of 3
+     - 43,487 (final netlist)
+     - 464,265
+     - full-pass-f10.rst
 
 Synthesized counts include the ten macros. P2 was run with its own build folder on the recipe of S2 before the multiplier was rebalanced.

@@ -8,9 +8,9 @@ The specification is `doc/specification.rst`, the ports and registers are in `do
 
 ## Status
 
-**Main is ahead of release 1.0; its design signs off at 98.3 mW, and release 1.1 is not yet declared.** Its RTL gates each SRAM port's clock outside the cycles in which that port is selected, the cycle after them and reset, and its flow builds a clock tree balanced at the gates (`CLOCK_TREE = gates`), both to meet the locked power goal of 118 mW on the line run (release 1.0: 128.9 mW, `runs/power-p0.rst`). Run F9 (RTL of commit 593719a, flow of commit 5cff164, on F7's build folder for the stages before the final ECO) went to GDS, and `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12` on it ended **`SIGNOFF PASS hsc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`**, with every own check passing and `make handoff` and `make check-handoff` passing on its database (`runs/full-pass-f9.rst`; figures in `runs/signoff.csv`, from commit 34863fd). Its power is **98.33 mW** on the line run's activity at tt against the goal of 118 mW (SRAM figures an estimate from the typical-only model). What closed it is a final ECO that repairs slew, capacitance, setup and hold on a new global route before its one detailed route, and after that route buffers the few nets that go round a bank row: runs F6 to F8 had not closed the slew limit (F8: 262 pins over it after its last full route). `signoff run signoff/hsc.toml --release` on F9's database at commit 88540df then ended `SIGNOFF PASS hsc: 30 passed; not applicable: frozen, rebuilt, levels, faults` (`record` 17 of 17). The rebuild of release 1.1 from a clean checkout and an empty build folder has not been run, so until it passes, release 1.0 (commit 0bc048a) is the signed-off release that is handed over. The rest of this section gives release 1.1's figures beside release 1.0's, describes release 1.0 and then lists what is open on main.
+**Main's design signs off at 98.3 mW and has been rebuilt from a clean checkout; release 1.1 is declared once `signoff run --release` passes on the rebuilt database.** Its RTL gates each SRAM port's clock outside the cycles in which that port is selected, the cycle after them and reset, and its flow builds a clock tree balanced at the gates (`CLOCK_TREE = gates`), both to meet the locked power goal of 118 mW on the line run (release 1.0: 128.9 mW, `runs/power-p0.rst`). Run F9 (RTL of commit 593719a, flow of commit 5cff164, on F7's build folder for the stages before the final ECO) went to GDS, and `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12` on it ended **`SIGNOFF PASS hsc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`**, with every own check passing and `make handoff` and `make check-handoff` passing on its database (`runs/full-pass-f9.rst`; figures in `runs/signoff.csv`, from commit 34863fd). Its power is **98.33 mW** on the line run's activity at tt against the goal of 118 mW (SRAM figures an estimate from the typical-only model). What closed it is a final ECO that repairs slew, capacitance, setup and hold on a new global route before its one detailed route, and after that route buffers the few nets that go round a bank row: runs F6 to F8 had not closed the slew limit (F8: 262 pins over it after its last full route). `signoff run signoff/hsc.toml --release` on F9's database at commit 88540df then ended `SIGNOFF PASS hsc: 30 passed; not applicable: frozen, rebuilt, levels, faults` (`record` 17 of 17). Run F10 rebuilt it from committed files: `make signoff SIGNOFF_CORES=12` from an empty build folder on a clean checkout of commit 624a07b took 2 h 38 min and ended `SIGNOFF PASS hsc: 29 passed`, with `record` 17 of 17 against F9's figures in `runs/signoff.csv` and every own check passing, and `make handoff` and `make check-handoff` then passed on its database (`runs/full-pass-f10.rst`). Every stage repeated F9's figures, since the thread count is pinned. Until release 1.1 is declared, release 1.0 (commit 0bc048a) is the release that is handed over. The rest of this section gives release 1.1's figures beside release 1.0's, describes release 1.0 and then lists what is open on main.
 
-| figure | release 1.0 (F5) | main (F9) |
+| figure | release 1.0 (F5) | main (F9, rebuilt as F10) |
 |---|---|---|
 | sign-off | SIGNOFF PASS, 29 passed; `--release` 30 passed | SIGNOFF PASS, 29 passed (`--record`); `--release` 30 passed |
 | power at tt, line run | 128.85 mW | 98.33 mW (goal at most 118) |
@@ -32,7 +32,7 @@ The specification is `doc/specification.rst`, the ports and registers are in `do
 | static IR drop | 0.52% | 0.43% (7.8 mV) |
 | DRC, LVS, antennas | clean | clean (DRC 3 of 3, LVS 11 of 11), no antenna net |
 
-Stage times of F9 at twelve threads: final ECO 79 min (global route and three repair passes on it 9.5 min, setup and hold 2.2 min, antennas on the global route 0.9 min, detailed route 22.6 min, four antenna rounds 22.7 min, extraction 1.5 min, one repair pass after the detailed route 19.7 min), filler and finishing about 5 min, `make signoff` 43 min (DRC 40 min of it). The stages before the final ECO are F7's: synthesis to global route about 35 min at eight threads, detailed route 27 min and the repair stage's first round 1 h 33 min at twelve. Release 1.0's times are below.
+Stage times of the rebuild F10, on a machine that ran the same work faster than for F9 (the sign-off's DRC 1,400 s against 2,417 s): synthesis to global route 19 min at eight threads, detailed route 13 min, the repair stage's first round 52 min and the final ECO 46 min at twelve, finishing 3 min and the sign-off run 23 min, 2 h 38 min in all (`runs/full-pass-f10.rst`). Stage times of F9 at twelve threads: final ECO 79 min (global route and three repair passes on it 9.5 min, setup and hold 2.2 min, antennas on the global route 0.9 min, detailed route 22.6 min, four antenna rounds 22.7 min, extraction 1.5 min, one repair pass after the detailed route 19.7 min), filler and finishing about 5 min, `make signoff` 43 min (DRC 40 min of it). The stages before the final ECO are F7's: synthesis to global route about 35 min at eight threads, detailed route 27 min and the repair stage's first round 1 h 33 min at twelve. Release 1.0's times are below.
 
 Release 1.0 is **signed off**. Run F5 (RTL of commit 25f3172, flow of commit c672641) took `hsc` to GDS on the frozen 3,665 x 2,443 um outline, and `make signoff SIGNOFF_ARGS=--record` at commit eb3dee1 ended `SIGNOFF PASS hsc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with an empty pending list and every own check passing (record: `runs/full-pass-f5.rst`; figures: `runs/signoff.csv`). **Release 1.0** is commit 0bc048a: `signoff run signoff/hsc.toml --release` on F5's routed database at commit 5c9387a ended `SIGNOFF PASS hsc: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with every recorded figure compared (`runs/full-pass-f5.rst`), and `make handoff` builds its views (`make check-handoff` and `make test-handoff` pass on them). Release 1.0 was also rebuilt from committed files: `make signoff SIGNOFF_CORES=12` from an empty build folder on a clean checkout of commit bee288a took 3 h 56 min and ended `SIGNOFF PASS hsc: 29 passed`, with `record` 17 of 17 against `runs/signoff.csv` and every own check passing, and `make handoff` and `make check-handoff` then passed on its database.
 
@@ -75,12 +75,12 @@ Flow times of F5 on eight threads: repair stage, first round 1 h 26 min (every n
 
 Open on main (release 1.1), with the run or record that shows it:
 
-* **Sign-off of release 1.1.** F9's database signs off (`runs/full-pass-f9.rst`). Its release run passed (30 passed). Open: `make signoff` from a clean checkout and an empty build folder, which now takes the whole flow with the repair stage's first round and the final ECO (about 4 h 30 min before sign-off). Until it passes, release 1.0 is the release that is handed over.
+* **Release run of release 1.1.** `signoff run --release` passed on F9's database (30 passed) and has not yet run on the rebuilt database of F10.
 * **Clock tree depth.** 4.40 ns at ss at the tree stage with the new tree (trial G6 on F6's placement), against about 3 ns in the specification; release 1.0's tree is about 6 ns (``clk`` 5.17 to 6.50 ns in F5's timing model). Entering nearer the channel's centre would be needed for 3 ns, and the pins are frozen. The tree's review left two medium faults open: SRAM pins behind their gates are not counted in the node shares (design review R32; two pins end 0.32 and 0.35 ns late at ss on F6's placement), and a region may span a bank row (R33).
 * **Placement.** The lanes still gather in the west half of the lane channel. An exclusive lane fence (L1) made the wire 4.3 times longer, an inclusive region (L2) is ignored by global placement, and a fence per lane (L3) stops it at its first iteration (`runs/lane-fence-trial.rst`).
 * **Register clock gating and sizing.** No further RTL gating was added: the power table shows the lanes' product gates open 92% of the line run and 523 ungated registers whose clock pins draw about 2 mW (`runs/power-p0.rst`). Power recovery by sizing at global route saved 1.2% at default activity and broke setup (trial PR1, `runs/power-recovery-trial.rst`), and was not adopted.
-* **Route time.** The repair stage's first round still routes every net again after the detailed route (1 h 33 min in F7), and the final ECO routes every net once more (79 min in F9), so the design is routed in detail three times. The final ECO's repair on the global route (`flow/eco_final.tcl`) is what the global-route step itself could do before the first detailed route; moving it there, and dropping the first round, is not done, since it reruns every stage from the global route.
-* **CI time.** CI took 1,592 s at the last landing, against an aim of 20 minutes. Not shortened.
+* **Route time.** The repair stage's first round still routes every net again after the detailed route (1 h 33 min in F7, 52 min in F10), and the final ECO routes every net once more (79 min in F9, 46 min in F10), so the design is routed in detail three times. The final ECO's repair on the global route (`flow/eco_final.tcl`) is what the global-route step itself could do before the first detailed route; moving it there, and dropping the first round, is not done, since it reruns every stage from the global route.
+* **CI time.** CI took 1,698 s at the last landing, against an aim of 20 minutes. Not shortened.
 * **Clocks around a reset of one side** (design review R40): the bounds of the status and configuration crossings after a reset of one side hold for a `pclk` of 25 to 50 MHz with both clocks running from the fall of that reset until 1 us after it rises, and the integration notes state that limit. The bench runs `pclk` at 20 ns only and never stops a clock, so no run of the project covers a slower or stopped clock.
 * **Reset during test** (design review R20): mode `shift` holds both resets by case analysis, so a tester that pulses reset while `test_mode` is high relies on an untimed path; a capture mode with a timed synchronizer bypass is not defined.
 * **Surviving mutants**: 4 of 30, of which 4 of 20 in control, listed in `runs/bench-and-mutants.rst`; the same on the RTL with the SRAM port gates.
