@@ -10,7 +10,7 @@ Clocks and resets
 * ``clk`` must be the clock of the frame-buffer controller's fetch channel and of the downlink packetizer, because both ports are synchronous to it with no crossing inside the block.
 * ``pclk`` may be any clock from 25 to 50 MHz with no phase relation to ``clk``. Both clocks must run from the fall of a reset that is asserted while the other reset is high until 1 us after it rises. At other times either clock may stop: while ``pclk`` stands, the block under way finishes and the next block waits for its snapshot, and while ``clk`` stands, APB accesses complete and STATUS keeps its last copy.
 * ``rst_n`` must also reset the frame-buffer controller's fetch channel and the downlink packetizer. A core reset abandons the block under way, so the controller must drop the beats that it still owes and the packetizer must drop its open packet. Otherwise the beats still owed would be taken as the start of the next block.
-* Clock latency inside the block, from the clock pin to the registers, as the timing models give it (``min_clock_tree_path`` to ``max_clock_tree_path``, rising edge). Release 1.1 (run F9, gate-balanced tree): ``clk`` 3.91 to 4.55 ns at ss_100C_1v60, 2.19 to 2.50 ns at tt_025C_1v80 and 1.45 to 1.65 ns at ff_n40C_1v95; ``pclk`` 1.49 to 1.59, 0.81 to 0.86 and 0.54 to 0.57 ns. Release 1.0 (run F5): ``clk`` 5.17 to 6.50, 2.89 to 3.64 and 1.89 to 2.37 ns; ``pclk`` 1.41 to 1.69, 0.77 to 0.92 and 0.51 to 0.61 ns. Release 1.0's upper ends rose from run F3's (6.26, 3.48 and 2.28 ns for ``clk``) with the clock buffers that the repair stage puts ahead of clock pins over 135 ps of slew. ``make handoff`` writes the views of whichever database is built; release 1.0's views come from its commit. The chip's clock tree must balance its own registers that talk to the block against these figures; the port budgets count from the mean arrival at the port registers.
+* Clock latency inside the block, from the clock pin to the registers, as the timing models give it (``min_clock_tree_path`` to ``max_clock_tree_path``, rising edge). Release 1.1 (run F9, and its rebuild F10 with the same figures; gate-balanced tree): ``clk`` 3.91 to 4.55 ns at ss_100C_1v60, 2.19 to 2.50 ns at tt_025C_1v80 and 1.45 to 1.65 ns at ff_n40C_1v95; ``pclk`` 1.49 to 1.59, 0.81 to 0.86 and 0.54 to 0.57 ns. Release 1.0 (run F5): ``clk`` 5.17 to 6.50, 2.89 to 3.64 and 1.89 to 2.37 ns; ``pclk`` 1.41 to 1.69, 0.77 to 0.92 and 0.51 to 0.61 ns. Release 1.0's upper ends rose from run F3's (6.26, 3.48 and 2.28 ns for ``clk``) with the clock buffers that the repair stage puts ahead of clock pins over 135 ps of slew. ``make handoff`` writes the views of whichever database is built; release 1.0's views come from its commit. The chip's clock tree must balance its own registers that talk to the block against these figures; the port budgets count from the mean arrival at the port registers.
 * ``presetn`` may be asserted alone. It returns the registers to their reset values and clears ENABLE, so the block under way finishes and no new block starts until software writes ENABLE again.
 
 Ports

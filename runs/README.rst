@@ -481,7 +481,7 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 in mode
      - full-pass-f9.rst
    * - F10
      - 593719a
-     - F9 rebuilt by ``make signoff SIGNOFF_CORES=12`` from an empty build folder on a clean checkout of commit 624a07b: every stage from synthesis, the same figures as F9 at every step; SIGNOFF PASS (29 passed, ``record`` 17 of 17), own checks, ``make handoff`` and ``make check-handoff`` pass; 2 h 38 min in all
+     - F9 rebuilt by ``make signoff SIGNOFF_CORES=12`` from an empty build folder on a clean checkout of commit 624a07b: every stage from synthesis, the same figures as F9 at every step; SIGNOFF PASS (29 passed, ``record`` 17 of 17), own checks, ``make handoff`` and ``make check-handoff`` pass; 2 h 38 min in all; release run at commit 316a732: SIGNOFF PASS (30 passed)
      - +0.137 (final ECO, flow SDC); +0.136 at sign-off
      - 0
      - +0.036

@@ -50,4 +50,14 @@ own checks                                                1.3 min
 
 Inside the final ECO: global route 0.9 min, the three repair passes on it 2.7, 1.1 and 1.2 min, setup and hold 1.1 min, antennas on the global route 0.6 min, detailed route 15.2 min, four antenna rounds 12.4 min, extraction 0.6 min, one repair pass after the detailed route 9.7 min (533 nets).
 
-Not run on F10: ``signoff run --release`` (see the runs table), a picture of its layout (``route.png`` stays F9's, whose figures F10 repeats).
+Release run
+-----------
+
+``signoff run signoff/hsc.toml --release -j 12 --out build/signoff/release`` in the main checkout at commit 316a732, on F10's build folder (00:04 to 00:28), ended::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  drc          3 of 3 items passed, 1408 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS hsc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Not made for F10: a picture of its layout (``route.png`` stays F9's, whose figures F10 repeats).

@@ -8,9 +8,9 @@ The specification is `doc/specification.rst`, the ports and registers are in `do
 
 ## Status
 
-**Main's design signs off at 98.3 mW and has been rebuilt from a clean checkout; release 1.1 is declared once `signoff run --release` passes on the rebuilt database.** Its RTL gates each SRAM port's clock outside the cycles in which that port is selected, the cycle after them and reset, and its flow builds a clock tree balanced at the gates (`CLOCK_TREE = gates`), both to meet the locked power goal of 118 mW on the line run (release 1.0: 128.9 mW, `runs/power-p0.rst`). Run F9 (RTL of commit 593719a, flow of commit 5cff164, on F7's build folder for the stages before the final ECO) went to GDS, and `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12` on it ended **`SIGNOFF PASS hsc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`**, with every own check passing and `make handoff` and `make check-handoff` passing on its database (`runs/full-pass-f9.rst`; figures in `runs/signoff.csv`, from commit 34863fd). Its power is **98.33 mW** on the line run's activity at tt against the goal of 118 mW (SRAM figures an estimate from the typical-only model). What closed it is a final ECO that repairs slew, capacitance, setup and hold on a new global route before its one detailed route, and after that route buffers the few nets that go round a bank row: runs F6 to F8 had not closed the slew limit (F8: 262 pins over it after its last full route). `signoff run signoff/hsc.toml --release` on F9's database at commit 88540df then ended `SIGNOFF PASS hsc: 30 passed; not applicable: frozen, rebuilt, levels, faults` (`record` 17 of 17). Run F10 rebuilt it from committed files: `make signoff SIGNOFF_CORES=12` from an empty build folder on a clean checkout of commit 624a07b took 2 h 38 min and ended `SIGNOFF PASS hsc: 29 passed`, with `record` 17 of 17 against F9's figures in `runs/signoff.csv` and every own check passing, and `make handoff` and `make check-handoff` then passed on its database (`runs/full-pass-f10.rst`). Every stage repeated F9's figures, since the thread count is pinned. Until release 1.1 is declared, release 1.0 (commit 0bc048a) is the release that is handed over. The rest of this section gives release 1.1's figures beside release 1.0's, describes release 1.0 and then lists what is open on main.
+**Release 1.1 is signed off at 98.3 mW and is the release that is handed over.** It is the commit that records its release run (below); its design files are those of commit 624a07b, from which it was rebuilt. Its RTL gates each SRAM port's clock outside the cycles in which that port is selected, the cycle after them and reset, and its flow builds a clock tree balanced at the gates (`CLOCK_TREE = gates`), both to meet the locked power goal of 118 mW on the line run (release 1.0: 128.9 mW, `runs/power-p0.rst`). Run F9 (RTL of commit 593719a, flow of commit 5cff164, on F7's build folder for the stages before the final ECO) went to GDS, and `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12` on it ended **`SIGNOFF PASS hsc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`**, with every own check passing and `make handoff` and `make check-handoff` passing on its database (`runs/full-pass-f9.rst`; figures in `runs/signoff.csv`, from commit 34863fd). Its power is **98.33 mW** on the line run's activity at tt against the goal of 118 mW (SRAM figures an estimate from the typical-only model). What closed it is a final ECO that repairs slew, capacitance, setup and hold on a new global route before its one detailed route, and after that route buffers the few nets that go round a bank row: runs F6 to F8 had not closed the slew limit (F8: 262 pins over it after its last full route). `signoff run signoff/hsc.toml --release` on F9's database at commit 88540df then ended `SIGNOFF PASS hsc: 30 passed; not applicable: frozen, rebuilt, levels, faults` (`record` 17 of 17). Run F10 rebuilt it from committed files: `make signoff SIGNOFF_CORES=12` from an empty build folder on a clean checkout of commit 624a07b took 2 h 38 min and ended `SIGNOFF PASS hsc: 29 passed`, with `record` 17 of 17 against F9's figures in `runs/signoff.csv` and every own check passing, and `make handoff` and `make check-handoff` then passed on its database (`runs/full-pass-f10.rst`). Every stage repeated F9's figures, since the thread count is pinned. `signoff run signoff/hsc.toml --release -j 12` on F10's database at commit 316a732 (whose design files are those of 624a07b) ended **`SIGNOFF PASS hsc: 30 passed; not applicable: frozen, rebuilt, levels, faults`**, with `record` 17 of 17, in 24 min. Release 1.0 (commit 0bc048a) stays buildable from its commit. The rest of this section gives release 1.1's figures beside release 1.0's, describes release 1.0 and then lists what is open.
 
-| figure | release 1.0 (F5) | main (F9, rebuilt as F10) |
+| figure | release 1.0 (F5) | release 1.1 (F9, rebuilt as F10) |
 |---|---|---|
 | sign-off | SIGNOFF PASS, 29 passed; `--release` 30 passed | SIGNOFF PASS, 29 passed (`--record`); `--release` 30 passed |
 | power at tt, line run | 128.85 mW | 98.33 mW (goal at most 118) |
@@ -73,9 +73,8 @@ F2's and F3's figures are in their records. The F5 column comes from the build o
 
 Flow times of F5 on eight threads: repair stage, first round 1 h 26 min (every net routed again: 36 min of detailed routing after 4 min of pin access, three antenna rounds); later rounds 59 min (round 2: 1,338 nets routed again, 34 min; round 3: 198 nets, 25 min); filler, finishing and GDS 6 min. Synthesis to detailed route were kept from F2 and F3 (3, 27, 9, 11 and 100 min). The recorded sign-off run took 55 minutes at 12 jobs (DRC 52 minutes of it).
 
-Open on main (release 1.1), with the run or record that shows it:
+Open on release 1.1, with the run or record that shows it:
 
-* **Release run of release 1.1.** `signoff run --release` passed on F9's database (30 passed) and has not yet run on the rebuilt database of F10.
 * **Clock tree depth.** 4.40 ns at ss at the tree stage with the new tree (trial G6 on F6's placement), against about 3 ns in the specification; release 1.0's tree is about 6 ns (``clk`` 5.17 to 6.50 ns in F5's timing model). Entering nearer the channel's centre would be needed for 3 ns, and the pins are frozen. The tree's review left two medium faults open: SRAM pins behind their gates are not counted in the node shares (design review R32; two pins end 0.32 and 0.35 ns late at ss on F6's placement), and a region may span a bank row (R33).
 * **Placement.** The lanes still gather in the west half of the lane channel. An exclusive lane fence (L1) made the wire 4.3 times longer, an inclusive region (L2) is ignored by global placement, and a fence per lane (L3) stops it at its first iteration (`runs/lane-fence-trial.rst`).
 * **Register clock gating and sizing.** No further RTL gating was added: the power table shows the lanes' product gates open 92% of the line run and 523 ungated registers whose clock pins draw about 2 mW (`runs/power-p0.rst`). Power recovery by sizing at global route saved 1.2% at default activity and broke setup (trial PR1, `runs/power-recovery-trial.rst`), and was not adopted.
@@ -89,7 +88,7 @@ Open on main (release 1.1), with the run or record that shows it:
 * **Fanout in the flow.** The flow counts no fanout miss: in a probe session on a placed database (RTL of F6), `sta::max_fanout_violation_count` ended OpenROAD with signal 11, so the flow does not call it. The sign-off's fanout items passed on the detailed-route database.
 * **Flow timing of the clock-gate enables.** The flow's own SDC leaves `test_mode` and `scan_en` free, and clock-gate enables timed from them miss on it (release 1.0 after the repair stage: worst -0.114 ns); the sign-off modes hold both pins by case analysis.
 
-The locked planned size (`cells = 76000`) is a ceiling by intent, twice the requirements' estimate; the count against about 38,000 cells stays a figure of this README (35,467 synthesized cells).
+The locked planned size (`cells = 76000`) is a ceiling by intent, twice the requirements' estimate; the count against about 38,000 cells stays a figure of this README (35,522 synthesized cells in release 1.1, 35,467 in release 1.0).
 
 ## Use
 
