@@ -8,7 +8,7 @@ The specification is `doc/specification.rst`, the ports and registers are in `do
 
 ## Status
 
-**Release 1.1 is signed off at 98.3 mW and is the release that is handed over.** It is the commit that records its release run (below); its design files are those of commit 624a07b, from which it was rebuilt. Its RTL gates each SRAM port's clock outside the cycles in which that port is selected, the cycle after them and reset, and its flow builds a clock tree balanced at the gates (`CLOCK_TREE = gates`), both to meet the locked power goal of 118 mW on the line run (release 1.0: 128.9 mW, `runs/power-p0.rst`). Run F9 (RTL of commit 593719a, flow of commit 5cff164, on F7's build folder for the stages before the final ECO) went to GDS, and `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12` on it ended **`SIGNOFF PASS hsc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`**, with every own check passing and `make handoff` and `make check-handoff` passing on its database (`runs/full-pass-f9.rst`; figures in `runs/signoff.csv`, from commit 34863fd). Its power is **98.33 mW** on the line run's activity at tt against the goal of 118 mW (SRAM figures an estimate from the typical-only model). What closed it is a final ECO that repairs slew, capacitance, setup and hold on a new global route before its one detailed route, and after that route buffers the few nets that go round a bank row: runs F6 to F8 had not closed the slew limit (F8: 262 pins over it after its last full route). `signoff run signoff/hsc.toml --release` on F9's database at commit 88540df then ended `SIGNOFF PASS hsc: 30 passed; not applicable: frozen, rebuilt, levels, faults` (`record` 17 of 17). Run F10 rebuilt it from committed files: `make signoff SIGNOFF_CORES=12` from an empty build folder on a clean checkout of commit 624a07b took 2 h 38 min and ended `SIGNOFF PASS hsc: 29 passed`, with `record` 17 of 17 against F9's figures in `runs/signoff.csv` and every own check passing, and `make handoff` and `make check-handoff` then passed on its database (`runs/full-pass-f10.rst`). Every stage repeated F9's figures, since the thread count is pinned. `signoff run signoff/hsc.toml --release -j 12` on F10's database at commit 316a732 (whose design files are those of 624a07b) ended **`SIGNOFF PASS hsc: 30 passed; not applicable: frozen, rebuilt, levels, faults`**, with `record` 17 of 17, in 24 min. Release 1.0 (commit 0bc048a) stays buildable from its commit. The rest of this section gives release 1.1's figures beside release 1.0's, describes release 1.0 and then lists what is open.
+**Release 1.1 is signed off at 98.3 mW and is the release that is handed over.** Release 1.1 is commit 99b3a2b, which records its release run (below); its design files are those of commit 624a07b, from which it was rebuilt. Its RTL gates each SRAM port's clock outside the cycles in which that port is selected, the cycle after them and reset, and its flow builds a clock tree balanced at the gates (`CLOCK_TREE = gates`), both to meet the locked power goal of 118 mW on the line run (release 1.0: 128.9 mW, `runs/power-p0.rst`). Run F9 (RTL of commit 593719a, flow of commit 5cff164, on F7's build folder for the stages before the final ECO) went to GDS, and `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12` on it ended **`SIGNOFF PASS hsc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`**, with every own check passing and `make handoff` and `make check-handoff` passing on its database (`runs/full-pass-f9.rst`; figures in `runs/signoff.csv`, from commit 34863fd). Its power is **98.33 mW** on the line run's activity at tt against the goal of 118 mW (SRAM figures an estimate from the typical-only model). What closed it is a final ECO that repairs slew, capacitance, setup and hold on a new global route before its one detailed route, and after that route buffers the few nets that go round a bank row: runs F6 to F8 had not closed the slew limit (F8: 262 pins over it after its last full route). `signoff run signoff/hsc.toml --release` on F9's database at commit 88540df then ended `SIGNOFF PASS hsc: 30 passed; not applicable: frozen, rebuilt, levels, faults` (`record` 17 of 17). Run F10 rebuilt it from committed files: `make signoff SIGNOFF_CORES=12` from an empty build folder on a clean checkout of commit 624a07b took 2 h 38 min and ended `SIGNOFF PASS hsc: 29 passed`, with `record` 17 of 17 against F9's figures in `runs/signoff.csv` and every own check passing, and `make handoff` and `make check-handoff` then passed on its database (`runs/full-pass-f10.rst`). Every stage repeated F9's figures, since the thread count is pinned. `signoff run signoff/hsc.toml --release -j 12` on F10's database at commit 316a732 (whose design files are those of 624a07b) ended **`SIGNOFF PASS hsc: 30 passed; not applicable: frozen, rebuilt, levels, faults`**, with `record` 17 of 17, in 24 min. Release 1.0 (commit 0bc048a) stays buildable from its commit. The rest of this section gives release 1.1's figures beside release 1.0's, describes release 1.0 and then lists what is open.
 
 | figure | release 1.0 (F5) | release 1.1 (F9, rebuilt as F10) |
 |---|---|---|
