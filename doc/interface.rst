@@ -170,7 +170,7 @@ Sample s of a beat is in ``fetch_rdata[16s+15:16s]``, of which bits [11:0] are u
 Responses
 ---------
 
-The frame-buffer controller returns the beats of each request in request order, with any latency and any gaps. A beat transfers at an edge where ``fetch_rvalid`` and ``fetch_rready`` are both high. The compressor may lower ``fetch_rready`` at any time. At most four requests are outstanding.
+The frame-buffer controller returns the beats of each request in request order, with any latency and any gaps. ``fetch_rvalid`` may fall before its beat transfers. A beat transfers at an edge where ``fetch_rvalid`` and ``fetch_rready`` are both high. The compressor may lower ``fetch_rready`` at any time. At most four requests are outstanding.
 
 Order between the load and refetch
 ----------------------------------
@@ -180,7 +180,7 @@ The load's block requests and the coder's pixel requests share the request chann
 Retention
 ---------
 
-The frame-buffer controller must keep block n readable until it accepts the block request for block n + 1. After that transfer the compressor issues no pixel request for block n, so the controller may free or overwrite it. The controller may hold ``fetch_req_ready`` low on a block request for as long as that block is not yet in the frame buffer, because no request of an earlier block waits behind it. The last block of an acquisition is therefore sent in full, with its ``dl_last``, while the request for the next block waits.
+The frame-buffer controller must keep block n readable until it accepts the block request for block n + 1. After that transfer the compressor issues no pixel request for block n, so the controller may free or overwrite it. The controller may hold ``fetch_req_ready`` low on a block request for as long as that block is not yet in the frame buffer, because no request of an earlier block waits behind it. The last block of an acquisition is therefore sent in full, with its ``dl_last``, while the request for the next block waits. The header word of that next block may already have been sent, because a block's header does not wait for its block request.
 
 A core reset ends every obligation. The controller drops its outstanding requests and responses with ``rst_n``, and after release the compressor asks for nothing from before the reset. Its next request is the block request for block 0.
 
@@ -233,7 +233,7 @@ Bits not named read as 0 and must be written as 0. A write of PIXELS whose 32-bi
 Configuration outcome
 ---------------------
 
-A block uses the CTRL, PIXELS and WIDTH values of the snapshot taken at its start. The APB side takes the snapshot at the ``pclk`` edge at which it first sees the synchronized request. A write whose access phase completes at an earlier edge is in the snapshot. A write that completes at that edge or later is not, and reaches the next block. The header of each block carries the p and W that the block used.
+A block uses the CTRL, PIXELS and WIDTH values of the snapshot taken at its start. The APB side takes the snapshot at the ``pclk`` edge at which it first sees the synchronized request. A write whose access phase completes at an earlier edge is in the snapshot. A write that completes at that edge or later is not, and reaches the next block. The block request is offered within 10 ``clk`` cycles after the snapshot edge. With no block under way and both clocks running, a write that sets ENABLE has its block request offered within 8 ``pclk`` and 24 ``clk`` cycles after the write completes, or after ``rst_n`` rises if that is later. The header of each block carries the p and W that the block used.
 
 STATUS is the latest copy received from the core, so it lags the core by up to 12 ``pclk`` and 10 ``clk`` cycles. While the core is in reset, and until its first copy after the reset arrives, STATUS keeps the last copy received. After ``rst_n`` alone BLOCKS restarts from 0.
 

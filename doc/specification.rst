@@ -50,7 +50,7 @@ An assertion in the sequencer checks the bound in every pass of every run.
 Block rate
 ----------
 
-A block takes about ``1,044 + p x (2 x (1,024 + fill) + turnaround)`` cycles at four lanes. The throughput figure ``bench_block_cycles`` is the largest interval between consecutive block requests in the workload run (12 selected pixels, fetch answered at a fixed latency, ``dl_ready`` held high). It must not exceed 31,250.
+A block takes about ``1,044 + p x (2 x (1,024 + fill) + turnaround)`` cycles at four lanes. The throughput figure ``bench_block_cycles`` is the largest interval between consecutive block requests in the workload run (12 selected pixels, fetch answered at a fixed latency of four cycles, ``dl_ready`` held high). It must not exceed 31,250.
 
 .. list-table:: Largest p at or under 29,690 cycles (5% margin)
    :header-rows: 1

@@ -18,7 +18,7 @@ Runs
      - stimulus
      - covers
    * - workload
-     - mixed scene, p = 12, W = 12, three blocks, fetch at a fixed latency, ``dl_ready`` high
+     - mixed scene, p = 12, W = 12, three blocks, fetch at a fixed latency of four cycles, ``dl_ready`` high
      - ``FIGURE block_cycles`` (must not exceed 31,250), bit-exact streams
    * - line
      - one image line (scene ``line``, 16 blocks of 64 pixels), p = 12, W = 12, fetch at full rate with a fixed latency of four cycles, ``dl_ready`` high
@@ -55,6 +55,8 @@ Runs
      - slot ownership across blocks, two refetches in flight, the last refetch of an acquisition answered although the next block never comes (R4, R11, R12)
 
 In every run the unused sample bits [15:12] of the fetch data carry random values, and the acquisition ends with the last block that the run uses.
+
+No run lowers ``fetch_rvalid`` before its beat transfers (the frame-buffer model keeps a beat on offer until it is taken), and no run measures the time from a snapshot, or from a write that sets ENABLE, to the block request. The interface allows the first and bounds the second, and the bench does not check either.
 
 The short reset pulses are placed from the ports alone, because the bench must not reach inside the design. Each pulse restarts the handshakes from idle, so stepping the delay to the next pulse moves it through every phase of the restarted handshake. We checked the placement once with a probe outside the bench. Of the 80 pulses of each sweep, 12 pulses of ``presetn`` fell within 20 ns of a configuration capture and 13 pulses of ``rst_n`` within 20 ns of a status capture, on both sides of the capture edge. The stability assertions of ``hsc_apb_regs`` judge the result.
 
