@@ -29,7 +29,7 @@ early: legal
 	signoff run signoff/hsc.toml -j $(SIGNOFF_CORES) --early $(PLACED_ODB) --out build/signoff/early
 
 # CONTINUOUS INTEGRATION
-ci: model-test test-cells test-floorplan test-own test-power-table check-gating function legal check-cells check-floorplan early
+ci: model-test test-cells test-floorplan test-own test-power-table check-gating test-extra function legal check-cells check-floorplan early
 
 # SIGN-OFF
 # The flow runs to GDS, then the sign-off command and the project's own checks each run to the end, so

@@ -56,6 +56,29 @@ Runs
 
 In every run the unused sample bits [15:12] of the fetch data carry random values, and the acquisition ends with the last block that the run uses.
 
+Bench beside the locked one
+===========================
+
+The bench above is locked, so the cases that it does not play have a bench of their own, ``tests/bench/hsc_extra_tb.sv``, with the same three port models. The sign-off's mutants and coverage checks run it with the locked bench (as an ``[[extra_bench]]`` of ``signoff/hsc.toml``), but their release bars count the locked bench alone, and the sign-off's bench and gate-level checks do not run it. ``make check-extra`` builds it with Verilator and runs it on the RTL by itself. Its scene ``extra/slots`` (two blocks of the mixed kind at p = 8, W = 8) is written by ``model/gen_vectors.py`` beside the locked scenes, with a manifest of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - covers
+   * - test=aligned, end_hold=0
+     - mixed scene, five blocks: p = 1, W = 8, except block 3 at p = 13, W = 16, whose stream of 19,328 bits fills its 604 words with no padding; fetch at a fixed latency of four cycles, ``dl_ready`` high
+     - a last code that completes a word: that word carries ``dl_last`` and no flush word follows; the header of every block against its p and W, so that block 3 is the stream without padding; the next block's header after it
+   * - test=aligned, end_hold=40
+     - the same, with ``dl_ready`` low for 40 cycles from two words before each stream's end
+     - the same, with the last word of block 3 pushed while the port register is full, so that it waits in the second word register
+   * - test=slot_reuse
+     - scene ``extra/slots``, p = 8, W = 8, two blocks. The downlink is held at the index field of block 0's pass 6 for 8,000 cycles, then at that of pass 7 for 20,000 cycles
+     - slot ownership with the transform a block ahead of the coder: slot 6 is written before the coder frees slot 5, and block 1's transform reaches slot 6 while block 0's coefficients in it are not yet coded
+
+The bench cannot see inside the design, so what its runs reach was seen once with a probe outside the bench, on the RTL of commit cdca2d1: in ``end_hold=0`` the last word of every block was pushed into a free port register, and in ``end_hold=40`` while the port register was full. Block 3's last word came from the code that filled it, the other blocks' from the flush of a part word. The holds of ``slot_reuse`` are cycle counts for the present block timing. With slot 6 freed early (the fault of ``make test-extra``), the run fails from a first hold of 4,000 cycles and a second of 16,000 up, and passes with 3,000 or with 14,000, so each count has a margin of at least 4,000 cycles, about two passes.
+
 No run lowers ``fetch_rvalid`` before its beat transfers (the frame-buffer model keeps a beat on offer until it is taken), and no run measures the time from a snapshot, or from a write that sets ENABLE, to the block request. The interface allows the first and bounds the second, and the bench does not check either.
 
 The short reset pulses are placed from the ports alone, because the bench must not reach inside the design. Each pulse restarts the handshakes from idle, so stepping the delay to the next pulse moves it through every phase of the restarted handshake. We checked the placement once with a probe outside the bench. Of the 80 pulses of each sweep, 12 pulses of ``presetn`` fell within 20 ns of a configuration capture and 13 pulses of ``rst_n`` within 20 ns of a status capture, on both sides of the capture edge. The stability assertions of ``hsc_apb_regs`` judge the result.
@@ -71,7 +94,10 @@ Own checks
      - seen to fail on
    * - reference model self-test
      - ``make model-test``
-     - a vector file with one word and one sample changed, a missing folder
+     - a vector file with one word and one sample changed, a missing folder; for the check that the stream of the bench beside the locked one has no padding, another stream named in its place and a stream that the vectors do not hold
+   * - the bench beside the locked one
+     - ``make check-extra``, ``make test-extra``
+     - with the RTL's assertions off: the coder without the last-word flag of a code that fills its word (both ``aligned`` runs fail, ``slot_reuse`` passes); slot 6 kept full when the coder frees it and freed when the coder frees another slot (``slot_reuse`` fails, both ``aligned`` runs pass); a missing RTL folder
    * - approved cells
      - ``make test-cells``, ``make check-cells``
      - a netlist and a database with one removed cell of each kind
@@ -82,7 +108,7 @@ Own checks
 Coverage
 ========
 
-``signoff run signoff/hsc.toml --only design,coverage`` counts what the twelve runs reach. The runs reach 99.3% of the lines (1,350 of 1,360) and 99.0% of the branches (496 of 501), against a bar of 90%. The points left are ones that no input can reach, for the reasons below.
+``signoff run signoff/hsc.toml --only design,coverage`` counts what the runs reach. The twelve runs of the locked bench and the three of the bench beside it reach 99.3% of the lines (1,360 of 1,370) and 99.0% of the branches (496 of 501), against a bar of 90%; the locked bench alone, which is what binds at a release, also reaches 99.3% and 99.0% (run V4 in ``runs/bench-and-mutants.rst``). The points left are ones that no input can reach, for the reasons below.
 
 .. list-table::
    :header-rows: 1

@@ -1,3 +1,4 @@
+comma := ,
 OWN_BUILD ?= build/h_own
 ROUTED_ODB ?= $(FLOW_RESULTS)/6_final.odb
 SYNTH_NETLIST = $(FLOW_RESULTS)/1_2_yosys.v
@@ -5,9 +6,11 @@ SCAN_SHIFT = $(PYTHON) tests/scan/scan_shift.py
 RESET_RUN = $(PYTHON) tests/reset/reset_run.py
 HOLD_SHARE = openroad -python -no_splash -exit flow/check_hold_share.py
 GATING_CHECK = $(PYTHON) tests/gating/check_gating.py
+EXTRA_RUN = $(PYTHON) tests/bench/run_extra.py
+EXTRA_JOBS ?= 2
 
 .PHONY: check-scan check-scan-placed check-reset check-hold check-gating check-own test-own test-own-scan \
-	test-own-reset test-own-hold test-gating
+	test-own-reset test-own-hold test-gating check-extra test-extra
 
 # DESIGN
 # The routed checks read what the full flow left and start no run, so a missing database fails.
@@ -27,6 +30,10 @@ check-gating:
 	$(GATING_CHECK) --out $(OWN_BUILD)/gating
 
 check-own: check-scan check-reset check-hold check-gating
+
+# The bench beside the locked one, on the RTL. The sign-off's mutants and coverage checks run it too.
+check-extra:
+	$(EXTRA_RUN) --jobs $(EXTRA_JOBS) --out $(OWN_BUILD)/extra/rtl
 
 # BAD CASES
 # A bad case passes only when its script exits with 1 and its last line names exactly the planted item.
@@ -87,3 +94,14 @@ test-gating:
 		$(GATING_CHECK) --wrapper hsc_sram_256x32 --plant no_reset --out $(OWN_BUILD)/gating/no_reset)
 	$(call own_fails_with,gating_missing,check_gating: FAIL (could_not_run) .*,\
 		$(GATING_CHECK) --rtl $(OWN_BUILD)/gating/missing --out $(OWN_BUILD)/gating/missing)
+
+# Each fault, planted with the RTL's assertions off, must fail the runs that are for it: push_last drops the
+# last-word flag of a code that fills its word, and slot_free frees every slot but the one that the coder frees.
+EXTRA_ALIGNED = test=aligned$(comma)end_hold=0 test=aligned$(comma)end_hold=40
+test-extra:
+	$(call own_fails_with,extra_push_last,run_extra: FAIL ($(EXTRA_ALIGNED)),\
+		$(EXTRA_RUN) --jobs $(EXTRA_JOBS) --no-assert --plant push_last --out $(OWN_BUILD)/extra/push_last)
+	$(call own_fails_with,extra_slot_free,run_extra: FAIL (test=slot_reuse),\
+		$(EXTRA_RUN) --jobs $(EXTRA_JOBS) --no-assert --plant slot_free --out $(OWN_BUILD)/extra/slot_free)
+	$(call own_fails_with,extra_missing,run_extra: FAIL (could_not_run) .*,\
+		$(EXTRA_RUN) --rtl $(OWN_BUILD)/extra/missing --out $(OWN_BUILD)/extra/missing_out)

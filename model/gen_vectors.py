@@ -153,6 +153,18 @@ def scenes():
     ]
 
 
+# Scenes that only the bench beside the locked one plays. Their files go to the folder extra, with a manifest of
+# their own, so that the files of the scenes above stay as they are.
+EXTRA_FOLDER = "extra"
+
+
+def extra_scenes():
+    slots = random.Random(0x534C)
+    return [
+        ("slots", [mixed_block(slots) for _ in range(2)], [(8, 8)]),
+    ]
+
+
 # OUTPUT
 def write_lines(path, lines):
     with open(path, "w", newline="\n") as handle:
@@ -163,12 +175,12 @@ def format_snr(snr):
     return "inf" if snr == float("inf") else f"{snr:.2f}"
 
 
-def generate(folder):
+def write_scenes(folder, scene_list):
     os.makedirs(folder, exist_ok=True)
     manifest = [RERUN, "# scene block p W words snr_db max_error"]
     streams_total = 0
 
-    for name, blocks, combinations in scenes():
+    for name, blocks, combinations in scene_list:
         raw = np.array(blocks, dtype=np.int64)
         samples = [NOTE]
         for block in raw:
@@ -201,6 +213,10 @@ def generate(folder):
 
     write_lines(os.path.join(folder, "manifest.txt"), manifest)
     return streams_total
+
+
+def generate(folder):
+    return write_scenes(folder, scenes()) + write_scenes(os.path.join(folder, EXTRA_FOLDER), extra_scenes())
 
 
 def main():

@@ -16,6 +16,8 @@ from hsc_model import BitWriter, parameter, reciprocal  # noqa: E402
 
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 SCENE_FILES = ("samples.hex", "streams.hex", "index.hex")
+# The bench's run aligned plays this stream for a last code that fills its last word.
+ALIGNED_STREAM = ("mixed", 3, 13, 16)
 
 
 class Tally:
@@ -136,10 +138,11 @@ def faults_of(words, trace, raw):
     return hsc_decoder.compare(fields, trace, raw)
 
 
-def round_trip(tally, folder, coverage):
+def round_trip(tally, folder, coverage, scene_list):
     manifest = read_manifest(os.path.join(folder, "manifest.txt"))
     count = 0
-    for scene, _, _ in gen_vectors.scenes():
+    aligned_bits = None
+    for scene, _, _ in scene_list:
         last, streams = load_streams(folder, scene)
         tally.check(f"{scene} index end", " ".join(last) == gen_vectors.END_OF_INDEX, last)
         for block, pixels, width, ordinal, raw, words in streams:
@@ -155,8 +158,14 @@ def round_trip(tally, folder, coverage):
             row = manifest.get((scene, block, pixels, width))
             tally.check(f"{name} manifest", row == (len(words), gen_vectors.format_snr(snr), error), row)
             note_coverage(coverage, trace, raw, words)
+            if (scene, block, pixels, width) == ALIGNED_STREAM:
+                aligned_bits = (trace["bits"], 32 * len(words))
             count += 1
-    tally.check("manifest rows", count == len(manifest), f"{count} streams, {len(manifest)} rows")
+    if ALIGNED_STREAM[0] in [scene for scene, _, _ in scene_list]:
+        tally.check("stream of the run aligned ends on a word boundary",
+                    aligned_bits is not None and aligned_bits[0] == aligned_bits[1],
+                    f"{ALIGNED_STREAM}: bits and word bits {aligned_bits}")
+    tally.check(f"manifest rows of {os.path.basename(folder)}", count == len(manifest), f"{count} streams, {len(manifest)} rows")
 
 
 def note_coverage(coverage, trace, raw, words):
@@ -187,7 +196,10 @@ def regeneration(tally, folder):
     started = time.time()
     gen_vectors.generate(target)
     print(f"regenerated in {time.time() - started:.1f} s")
-    names = ["manifest.txt"] + [os.path.join(scene, file) for scene, _, _ in gen_vectors.scenes() for file in SCENE_FILES]
+    extra = gen_vectors.EXTRA_FOLDER
+    names = (["manifest.txt"] + [os.path.join(scene, file) for scene, _, _ in gen_vectors.scenes() for file in SCENE_FILES]
+             + [os.path.join(extra, "manifest.txt")]
+             + [os.path.join(extra, scene, file) for scene, _, _ in gen_vectors.extra_scenes() for file in SCENE_FILES])
     for name in names:
         committed = os.path.join(folder, name)
         if not os.path.exists(committed):
@@ -232,7 +244,9 @@ def main():
                               "lower clamp", "tie", "reciprocal k < 23", "reciprocal k >= 23",
                               "zero brightness after a pass", "coefficient parameter 14",
                               "spectrum parameter 12"), False)
-    for step in (lambda: arithmetic(tally), lambda: round_trip(tally, args.cases, coverage),
+    for step in (lambda: arithmetic(tally), lambda: round_trip(tally, args.cases, coverage, gen_vectors.scenes()),
+                 lambda: round_trip(tally, os.path.join(args.cases, gen_vectors.EXTRA_FOLDER), coverage,
+                                    gen_vectors.extra_scenes()),
                  lambda: regeneration(tally, args.cases), lambda: corruption(tally, args.cases)):
         try:
             step()

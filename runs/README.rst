@@ -490,5 +490,27 @@ Every run that decided something, newest last. Timing is at ss_100C_1v60 in mode
      - 43,487 (final netlist)
      - 464,265
      - full-pass-f10.rst
+   * - M6
+     - 593719a
+     - mutants on commit cdca2d1 with signoff 1.6d, locked bench only: 26 of 30, 16 of 20 in control
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench-and-mutants.rst
+   * - B5, M7, V4
+     - 593719a
+     - bench beside the locked one (``tests/bench/hsc_extra_tb.sv``, three runs): bench 16 of 16 (37.7 s of simulation), mutants 27 of 30 (26 by the locked bench alone), 16 of 20 in control, coverage 99.3% lines, 99.0% branches; ``make test-extra`` fails both planted faults
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench-and-mutants.rst
 
 Synthesized counts include the ten macros. P2 was run with its own build folder on the recipe of S2 before the multiplier was rebalanced.

@@ -157,3 +157,49 @@ The residual store's write pixel and band registers became one copy for each ban
      - 26 of 30 caught (3 proved equivalent), 16 of 20 in control
    * - V3
      - lines 99.3% (1,352 of 1,362), branches 99.0% (496 of 501)
+
+Bench beside the locked one (M6, B5, M7, V4)
+--------------------------------------------
+
+Two one-line faults passed every test of CI. One was given from outside: the coder's ``push_last = h_last && pack_total == 6'd32;`` removed, so that a last code that fills its word no longer marks that word as the stream's last. No run of the locked bench plays a stream whose bits fill its last word: the model's vectors hold one (mixed block 3 at p = 13, W = 16, 19,328 bits in 604 words), but no run configures that block with that pair. The other came from the sign-off's own draw (M6 below): slot 6 of the coefficient store inverted in the sequencer's free compare, so that slot 6 stays full when the coder frees it and is freed when the coder frees any other slot. It can show at a port only when the transform reaches slot 6 of a block while the coder has not yet coded slot 6 of the block before. A block starts only once every refetch of the block before is answered, and in the runs the coder was then within the last two passes of that block (block 1 of ``backlog`` starts with block 0 held at pass 11 of 12, block 1 of ``slot_reuse`` with block 0 past the spectrum of pass 6 of 8). So this needs p of 7 or 8 and a held downlink; the locked bench uses p = 1, 4, 12, 13 and 16.
+
+The bench and its vectors are locked, so both faults got runs in a bench of their own, ``tests/bench/hsc_extra_tb.sv`` (an ``[[extra_bench]]`` of ``signoff/hsc.toml``), and a scene ``extra/slots`` written by ``model/gen_vectors.py`` beside the locked scenes. The runs are described in ``doc/verification.rst``. No RTL changed.
+
+M6 is ``signoff run signoff/hsc.toml -j 8 --only design,mutants`` on a clean worktree of commit cdca2d1 with signoff 1.6d, before any of this. Its draw and survivors differ from M5's, which was made on the RTL of commit 25f3172.
+
+A first run with the ``aligned`` runs alone, while three Verilator builds ran beside it, ended with mutants failing at 25 of 30: the mutant ``tag_lanes[2] stuck at 0`` in the residual store, proved equivalent in M6 and M7, was counted as a survivor, since its proof was not decided within the sign-off's time. That verdict depends on the machine's load. No project file can mend this, and it is listed here as a weakness.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - result
+   * - M6
+     - mutants on cdca2d1, locked bench only
+     - 26 of 30 caught, 16 of 20 in control, 8 min 28 s at 8 threads. Survivors: slot 6's free compare inverted (above), chip select of S port 0 stuck on, bit 3 of the quantizer's saturation constant, quotient bit 21 at the pick; in control the core guard stuck on, the reset terms of two clock-gate enables inverted, and the divider's busy flag not reset
+   * - B5
+     - ``make function SIGNOFF_CORES=6`` on this change: bench
+     - 16 of 16, ``bench_block_cycles`` = 26,836, ``bench_line_cycles`` = 429,525, 37.7 s of simulation (25.9 s in B3; the sign-off notes runs over 40 s)
+   * - M7
+     - the same run: mutants
+     - 27 of 30 caught (2 proved equivalent, 1 set aside), 26 of 30 by the locked bench alone, which is what binds at a release; 16 of 20 in control. Slot 6's mutant is caught by ``hsc_extra_tb`` in ``test=slot_reuse``. Survivors: the three of M6 outside control and the four in control
+   * - V4
+     - the same run: coverage
+     - lines 99.3% (1,360 of 1,370), branches 99.0% (496 of 501), and the same percentages by the locked bench alone
+
+``make check-extra`` passed its three runs on the RTL. ``make test-extra`` planted each fault in a copy of the RTL and ran with the RTL's assertions off, so that only the ports could show it::
+
+    run_extra: fail (test=aligned,end_hold=0) BENCH FAIL: downlink: block 3 word 603 of 604 has dl_last 0 at 484556.250 ns
+    run_extra: fail (test=aligned,end_hold=40) BENCH FAIL: downlink: block 3 word 603 of 604 has dl_last 0 at 485018.750 ns
+    run_extra: pass (test=slot_reuse)
+    run_extra: FAIL (test=aligned,end_hold=0 test=aligned,end_hold=40)
+
+    run_extra: pass (test=aligned,end_hold=0)
+    run_extra: pass (test=aligned,end_hold=40)
+    run_extra: fail (test=slot_reuse) BENCH FAIL: downlink: block 0 word 218 is 8a9759ca, expected 99dee781 at 504943.750 ns
+    run_extra: FAIL (test=slot_reuse)
+
+With the assertions on, the slot fault also fires the coder's assertion that no vector is written into a slot that it has not read. The new self-test check that the stream of ``aligned`` has no padding was seen to fail in a scratch copy of the self-test, once with another stream named in its place and once with a stream that the vectors do not hold.
+
+Weak points: the holds of ``slot_reuse`` are cycle counts for the present block timing (margins in ``doc/verification.rst``); ``aligned`` relies on the model's vectors keeping that stream without padding, which the self-test checks; and the new bench repeats the locked bench's clocks, port wiring and run set-up, since the locked bench cannot be changed to share them.

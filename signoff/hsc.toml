@@ -22,6 +22,14 @@ sdc = ["constraints/shift.sdc"]
 [power]
 workload = "test=line"
 
+# Cases that no run of the locked bench plays: a stream that fills its last word, and a coefficient slot that the
+# transform reaches a block ahead of the coder. The runs are described in the bench's header; make test-extra
+# shows them failing on the faults that they are for.
+[[extra_bench]]
+top = "hsc_extra_tb"
+files = ["tb/hsc_fetch_model.sv", "tb/hsc_downlink_model.sv", "tb/hsc_apb_master.sv", "tests/bench/hsc_extra_tb.sv"]
+plusargs = ["+test=aligned +end_hold=0", "+test=aligned +end_hold=40", "+test=slot_reuse"]
+
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["sim/macros/sky130_sram_2kbyte_1rw1r_32x512_8.v"]

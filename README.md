@@ -82,9 +82,10 @@ Open on release 1.1, with the run or record that shows it:
 * **CI time.** CI took 1,698 s at the last landing, against an aim of 20 minutes. The same `make -j3 --output-sync=target ci SIGNOFF_CORES=6 FLOW_CORES=8` on the build machine, from an empty build folder on a clean checkout of commit d0ce4c7 and without the package installation of `.ci/run`, passed in 12 min 46 s (function checks about 5 min of it), so the excess is in CI's own machine and set-up. Not shortened.
 * **Clocks around a reset of one side** (design review R40): the bounds of the status and configuration crossings after a reset of one side hold for a `pclk` of 25 to 50 MHz with both clocks running from the fall of that reset until 1 us after it rises, and the integration notes state that limit. The bench runs `pclk` at 20 ns only and never stops a clock, so no run of the project covers a slower or stopped clock.
 * **Reset during test** (design review R20): mode `shift` holds both resets by case analysis, so a tester that pulses reset while `test_mode` is high relies on an untimed path; a capture mode with a timed synchronizer bypass is not defined.
-* **Surviving mutants**: 4 of 30, of which 4 of 20 in control, listed in `runs/bench-and-mutants.rst`; the same on the RTL with the SRAM port gates.
+* **Surviving mutants**: in the present draw (run M7 in `runs/bench-and-mutants.rst`), 3 of 30 with the bench beside the locked one and 4 of 30 by the locked bench alone, which is what binds at a release, and 4 of 20 in control. A mutant whose equivalence proof is not decided in time counts as a survivor, and one such mutant survived in a run on a loaded machine (25 of 30, below the bar), so the mutants check can fail under load.
 * **Capacitance of SRAM outputs in the repair stage.** OpenSTA's capacitance violator list and count left out an SRAM output that its verbose check showed over its limit (28.17 fF against 27.56 fF on F6's first-round database). The final ECO now adds the verbose report's worst pin to each violator list, and in F7 it buffered that very pin (`runs/full-pass-f7.rst`); it reads only the worst pin, so a second pin that the list leaves out waits for the next pass, and the first round and the later rounds still read the list alone.
 * **Repeated code in the repair stage.** The final ECO's `buffer_macro_outputs_all` (`flow/eco_final_procs.tcl`) repeats the body of `buffer_macro_outputs` in `flow/eco_procs.tcl` with another pin list, and the session preamble of `flow/eco_final.tcl` repeats that of `flow/eco.tcl` and `flow/eco_rounds.tcl` (`duplicates` lists them). Moving them into `flow/eco_procs.tcl` changes the first round's inputs and so reruns it (1 h 33 min), which was left for a run that changes that round anyway.
+* **Repeated code in the bench beside the locked one.** `tests/bench/hsc_extra_tb.sv` repeats the clocks, port wiring and run set-up of the locked bench `tb/hsc_tb.sv` (`duplicates` lists them), since the locked bench cannot be changed to share them.
 * **Fanout in the flow.** The flow counts no fanout miss: in a probe session on a placed database (RTL of F6), `sta::max_fanout_violation_count` ended OpenROAD with signal 11, so the flow does not call it. The sign-off's fanout items passed on the detailed-route database.
 * **Flow timing of the clock-gate enables.** The flow's own SDC leaves `test_mode` and `scan_en` free, and clock-gate enables timed from them miss on it (release 1.0 after the repair stage: worst -0.114 ns); the sign-off modes hold both pins by case analysis.
 
@@ -94,9 +95,10 @@ The locked planned size (`cells = 76000`) is a ceiling by intent, twice the requ
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, the tests of the cell-list, floorplan and own sign-off scripts, the formal check of the SRAM port clock gates (`make check-gating`), `signoff run --only lock,design,bench,mutants,coverage`, the flow through detailed placement, the cell and floorplan checks on the placed database and `signoff run --early`; `.ci/run` runs it as `make -j3` |
+| `make ci` | the test command: model self-test, the tests of the cell-list, floorplan and own sign-off scripts, the formal check of the SRAM port clock gates (`make check-gating`), the planted faults of the bench beside the locked one (`make test-extra`), `signoff run --only lock,design,bench,mutants,coverage` (whose mutants and coverage checks run that bench too), the flow through detailed placement, the cell and floorplan checks on the placed database and `signoff run --early`; `.ci/run` runs it as `make -j3` |
 | `make signoff` | the flow to GDS, then `signoff run signoff/hsc.toml` and the own checks on the routed database (scan shift, four-state reset run, approved cells, hold-buffer share, utilization and floorplan); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make bench` | `signoff run --only lock,design,bench` |
+| `make check-extra`, `make test-extra` | the bench beside the locked one (`tests/bench/hsc_extra_tb.sv`: a stream that fills its last word, a coefficient slot reached a block ahead of the coder), built with Verilator and run on the RTL; and the same with one fault planted in a copy of the RTL for each case, which must fail the runs for it |
 | `make synth`, `floorplan`, `place`, `legal`, `cts`, `grt`, `route`, `eco`, `eco-rounds`, `eco-final`, `finish` | the flow stages, each redone only when the content of its inputs changes; `eco` is the first round of the repair after detailed routing (`flow/eco.tcl`): extraction at three corners, clock-slew, slew, capacitance, setup and hold repair, and a new global and detailed route of every net with its antenna rounds; `eco-rounds` runs the later rounds on its result (`flow/eco_rounds.tcl`), which route only the nets they change and buffer nets that go round a macro, none unless `ECO_LAST_ROUND` is set above 1; `eco-final` is the final ECO (`flow/eco_final.tcl`), in one session: every net loses its wires and is routed globally afresh, slew, capacitance, setup and hold are repaired on that global route's parasitics (slew at two fifths of margin, up to three passes, each followed by a new global route), antennas are repaired on the global route, every net is routed in detail once with up to four antenna rounds, and up to two repair passes follow in the same session on the extraction, each routing only the nets it changes |
 | `make handoff`, `make check-handoff` | the hand-off views (GDS, LEF, Liberty at three corners, netlists, SPEF at three corners, one SDC per mode) from the routed database into `build/handoff/`, and their own check |
 | `make power-table` | the power of a sign-off run by group, unit, clock-network kind, clock gate and SRAM port (`POWER_RUN`, default `build/signoff/hsc`) |
@@ -117,7 +119,8 @@ The flow needs OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_s
 | `rtl/` | SystemVerilog, one module per file (`hsc.sv` is the top) |
 | `tb/` | the self-checking testbench and its port models |
 | `model/` | the bit-exact Python model, the decoder and the vector generator |
-| `tests/cases/` | vectors and check inputs that the project writes |
+| `tests/bench/` | the bench beside the locked one and its runner |
+| `tests/cases/` | vectors and check inputs that the project writes (`extra/` holds the scenes of the bench beside the locked one) |
 | `sim/macros/` | simulation models of the two SRAM macros |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
 | `flow/` | the OpenROAD-flow-scripts configuration, hooks, the cell-list script and the checks |
