@@ -73,6 +73,8 @@ F2's and F3's figures are in their records. The F5 column comes from the build o
 
 Flow times of F5 on eight threads: repair stage, first round 1 h 26 min (every net routed again: 36 min of detailed routing after 4 min of pin access, three antenna rounds); later rounds 59 min (round 2: 1,338 nets routed again, 34 min; round 3: 198 nets, 25 min); filler, finishing and GDS 6 min. Synthesis to detailed route were kept from F2 and F3 (3, 27, 9, 11 and 100 min). The recorded sign-off run took 55 minutes at 12 jobs (DRC 52 minutes of it).
 
+After release 1.1 only tests and documents changed. Commit 41525ad added a bench beside the locked one (`tests/bench/hsc_extra_tb.sv`) for two faults that passed every test of CI: a last code that fills its word without the last-word flag, and slot 6 of the coefficient store freed early. `make function SIGNOFF_CORES=6` on that commit (RTL of commit 593719a) passed bench 16 of 16, mutants 27 of 30 (26 by the locked bench alone) and 16 of 20 in control, and coverage 99.3% of lines and 99.0% of branches, and `make test-extra` saw both faults fail their runs (runs B5, M7 and V4 in `runs/bench-and-mutants.rst`). The full sign-off was not run again for it, since no design or flow file changed.
+
 Open on release 1.1, with the run or record that shows it:
 
 * **Clock tree depth.** 4.40 ns at ss at the tree stage with the new tree (trial G6 on F6's placement), against about 3 ns in the specification; release 1.0's tree is about 6 ns (``clk`` 5.17 to 6.50 ns in F5's timing model). Entering nearer the channel's centre would be needed for 3 ns, and the pins are frozen. The tree's review left two medium faults open: SRAM pins behind their gates are not counted in the node shares (design review R32; two pins end 0.32 and 0.35 ns late at ss on F6's placement), and a region may span a bank row (R33).
