@@ -81,7 +81,7 @@ Open on release 1.1, with the run or record that shows it:
 * **Placement.** The lanes still gather in the west half of the lane channel. An exclusive lane fence (L1) made the wire 4.3 times longer, an inclusive region (L2) is ignored by global placement, and a fence per lane (L3) stops it at its first iteration (`runs/lane-fence-trial.rst`).
 * **Register clock gating and sizing.** No further RTL gating was added: the power table shows the lanes' product gates open 92% of the line run and 523 ungated registers whose clock pins draw about 2 mW (`runs/power-p0.rst`). Power recovery by sizing at global route saved 1.2% at default activity and broke setup (trial PR1, `runs/power-recovery-trial.rst`), and was not adopted.
 * **Route time.** The repair stage's first round still routes every net again after the detailed route (1 h 33 min in F7, 52 min in F10), and the final ECO routes every net once more (79 min in F9, 46 min in F10), so the design is routed in detail three times. The final ECO's repair on the global route (`flow/eco_final.tcl`) is what the global-route step itself could do before the first detailed route; moving it there, and dropping the first round, is not done, since it reruns every stage from the global route.
-* **CI time.** CI took 1,698 s at the last landing, against an aim of 20 minutes. The same `make -j3 --output-sync=target ci SIGNOFF_CORES=6 FLOW_CORES=8` on the build machine, from an empty build folder on a clean checkout of commit d0ce4c7 and without the package installation of `.ci/run`, passed in 12 min 46 s (function checks about 5 min of it), so the excess is in CI's own machine and set-up. Not shortened.
+* **CI time.** CI took 1,698 s at the last landing, against an aim of 20 minutes. The same `make -j3 --output-sync=target ci SIGNOFF_CORES=6 FLOW_CORES=8` on the build machine, from an empty build folder on a clean checkout of commit d0ce4c7 and without the package installation of `.ci/run`, passed in 12 min 46 s (function checks about 5 min of it), so the excess is in CI's own machine and set-up. CI passed in 753 s at commit cdca2d1. On a clean clone of commit 9f945bc, which adds `make test-extra` to the test command and three runs to the mutants and coverage checks, the same command passed in 38 min 9 s on this session's build machine, whose sign-off reported bench 239 s, coverage 221 s and mutants 689 s; the mutants check alone took 508 s at eight threads on commit cdca2d1 on that machine (run M6), against about 5 min for all function checks in the 12 min 46 s run. How much of the difference comes from the machine, the sign-off's version or the added runs was not measured. Not shortened.
 * **Clocks around a reset of one side** (design review R40): the bounds of the status and configuration crossings after a reset of one side hold for a `pclk` of 25 to 50 MHz with both clocks running from the fall of that reset until 1 us after it rises, and the integration notes state that limit. The bench runs `pclk` at 20 ns only and never stops a clock, so no run of the project covers a slower or stopped clock.
 * **Reset during test** (design review R20): mode `shift` holds both resets by case analysis, so a tester that pulses reset while `test_mode` is high relies on an untimed path; a capture mode with a timed synchronizer bypass is not defined.
 * **Surviving mutants**: in the present draw (run M7 in `runs/bench-and-mutants.rst`), 3 of 30 with the bench beside the locked one and 4 of 30 by the locked bench alone, which is what binds at a release, and 4 of 20 in control. A mutant whose equivalence proof is not decided in time counts as a survivor, and one such mutant survived in a run on a loaded machine (25 of 30, below the bar), so the mutants check can fail under load.
