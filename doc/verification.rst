@@ -59,7 +59,7 @@ In every run the unused sample bits [15:12] of the fetch data carry random value
 Bench beside the locked one
 ===========================
 
-The bench above is locked, so the cases that it does not play have a bench of their own, ``tests/bench/hsc_extra_tb.sv``, with the same three port models. The sign-off's mutants and coverage checks run it with the locked bench (as an ``[[extra_bench]]`` of ``signoff/hsc.toml``), but their release bars count the locked bench alone, and the sign-off's bench and gate-level checks do not run it. ``make check-extra`` builds it with Verilator and runs it on the RTL by itself. Its scene ``extra/slots`` (two blocks of the mixed kind at p = 8, W = 8) is written by ``model/gen_vectors.py`` beside the locked scenes, with a manifest of its own.
+The bench above is locked, so the cases that it does not play have a bench of their own, ``tests/bench/hsc_extra_tb.sv``, with the same three port models. The sign-off's mutants and coverage checks run it with the locked bench (as an ``[[extra_bench]]`` of ``signoff/hsc.toml``), but their release bars count the locked bench alone, and the sign-off's bench check does not run it. No gate-level simulation of it has been run. ``make check-extra`` builds it with Verilator and runs it on the RTL by itself. Its scene ``extra/slots`` (two blocks of the mixed kind at p = 8, W = 8) is written by ``model/gen_vectors.py`` beside the locked scenes, with a manifest of its own.
 
 .. list-table::
    :header-rows: 1
